@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. A second set of cases came from
+reading the plan again later. Each row gives the failing case, its severity,
+the fix now in the specification and the test or run that covers it. Bench runs
+are named by their ``+test`` argument (``tb/README.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Pass 1 started on each slice's own returned displacement. Column
+       offsets of 0 to 3 cycles let slice 3's beat for slot 8i+3 reach the
+       merge with slice 4's, and an input gap before a neighbour's last beat
+       stretched the round trip past seven cycles.
+     - breaks function and latency
+     - One schedule in every slice, timed from the broadcast of the row's last
+       beat with a fixed T; the median counts from the later of its three
+       inputs.
+     - ``workload`` (exact D and order), ``gaps`` (a gap before the last beat
+       of a frame for every slice position)
+   * - DR2
+     - Frame 0 matched on arrival needs the neighbour's line 3 at axial
+       4k+6, which arrives 55 cycles later.
+     - breaks function
+     - Frame 0 is the reference and its word is zero by definition; its
+       samples still pass the array.
+     - ``regs`` (frame 0 words read zero), model test
+   * - DR3
+     - Root gates opened only for traffic and register accesses, so about
+       5,000 output beats froze after the last input beat, and a gate enable
+       reset to closed kept synchronous resets from acting.
+     - breaks function
+     - The main gate also opens while work is in flight (``dist_active``),
+       during reset and 16 cycles after it.
+     - ``drain``, ``idle`` (reset while idle), ``core_reset``, the four-state
+       reset check
+   * - DR4
+     - Halo beats were written to the store and slice 3's halo beat (frame 0,
+       line 11) overwrote its own frame 0 words.
+     - breaks function
+     - Halo beats go to the reference window only.
+     - ``edges`` (halo lines unlike the neighbours' other frames)
+   * - DR5
+     - One resampler ran pass 1 then pass 2, so every row slipped by P1 and
+       the input fell to about 3,215 samples per kcycle.
+     - blocks throughput
+     - Separate realign and map-back engines and the slot table of each bank
+       pair.
+     - ``workload`` (``FIGURE in_samples_per_kcycle``), slot assertions in the
+       tile store
+   * - DR6
+     - The always-on gate had its enable tied to 1 and every test pin is 1 in
+       shift mode, so the flow's timer left those registers untimed.
+     - blocks CI and closure
+     - The enable comes from a kept register set at reset; the flow's SDC
+       leaves ``scan_en`` free and the sign-off modes set it.
+     - CI flow run (no unconstrained endpoint), sign-off shift mode at FF
+   * - DR7
+     - A core reset just after the core side raised its acknowledge cleared
+       it; the register side saw a pulse in about one phase in ten, so a write
+       could apply twice.
+     - breaks function
+     - The core side of the handshake is reset by the register reset only, and
+       an access that meets a core reset is issued again after it.
+     - ``core_reset`` (resets at several phases of a read and a write)
+   * - DR8
+     - With ``in_ready`` registered, a reset 0.6 ns before an edge let the
+       source complete a transfer that the skid buffer then discarded;
+       ``out_valid`` likewise.
+     - breaks function
+     - Both are ANDed with the asynchronously asserted synchronizer output,
+       under a written maximum delay.
+     - ``core_reset`` (no handshake completes in reset), the SDC's maximum
+       delay
+   * - DR9
+     - Equal sums (zero input, constant or saturated envelope, a laterally
+       uniform layer) gave 0/0 in the fit and a divider result of all ones.
+     - breaks function
+     - Fit only when the curvature is above zero, clamp to one half, fixed
+       tie-break order.
+     - ``edges``, model tests
+   * - DR10
+     - From 11 to 16 lanes the rate is the same, so raising LANES to reach
+       26,000 cells looks like logic added for size.
+     - rule, area
+     - The placed count is compared with 26,000 and the synthesized count is
+       held to the size bar; LANES stays the sizing parameter.
+     - cell counts and the LANES choice in ``runs/``
+   * - DR11
+     - A 2.0% and 1.0% split of the drop left the top at 2.7% with one feed
+       point per 50 um bump.
+     - costs margin
+     - 2.5% to the top and 0.5% to a slice, feed points on the straps under
+       every bump.
+     - sign-off ``ir`` at both levels and the project's sum
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - Frames 0 and 1 of the first tile row, then a pause: no side is full
+       and no traffic is signalled, so the slice clock stopped while matching
+       and the round trip were still running, and the returned displacement
+       was lost.
+     - breaks function
+     - ``dist_active`` stays high while a row is partly received and while
+       any received row has output left, so the slice clock runs until the
+       row's displacements are stored and its output has left.
+     - ``drain`` (pause after 512 beats)
+   * - SR2
+     - A core reset while the handshake waited for a slice's read response
+       lost the command, and ``reg_ack`` never came.
+     - breaks function
+     - The core side keeps the command until its response arrives and issues
+       it again after a core reset.
+     - ``core_reset`` (resets during a displacement read)
+   * - SR3
+     - The always-on gate's kept register can power up at 0 with its gate
+       closed, and no edge can then set it. Four-state simulation hides this
+       because X on the enable gives the register an edge.
+     - breaks function
+     - The always-on gate's enable is the kept register ORed with the reset
+       input, and the reset lasts long enough to set the register.
+     - gate-level runs from random and all-ones starts (sign-off ``gatesim``)
+   * - SR4
+     - A stall pipelined from the east reached the columns out of step, so a
+       three-cycle ``out_ready`` low sent two beats into one merge slot.
+     - breaks function
+     - Ticks leave the west end with the broadcast's column delays, and the
+       merge buffer holds every beat in flight, paced by credits.
+     - ``backpressure``, merge assertions

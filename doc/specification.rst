@@ -1,0 +1,637 @@
+Faujasite-MCF specification
+===========================
+
+Faujasite-MCF is the motion-compensated clutter filter that sits between the
+receive beamformer and the colour and power Doppler estimator. It takes 16-bit
+I/Q samples, four per cycle, on a 1.0 GHz core clock. For every 16x4-sample
+block of every slow-time frame it estimates the tissue motion against frame 0
+by block matching, filters the block displacements laterally, realigns each
+pixel's ensemble of 16 frames, removes the clutter with a second-order
+polynomial-regression wall filter and maps the result back. The output stream
+has the format and order of the input stream.
+
+The block is built on ASAP7 as eight identical hardened slices (``mcf_slice``,
+instances ``u_slice0`` to ``u_slice7``) and a top level (``mcf``). Every number
+that verification needs is given once in this document, and the Python
+reference model in ``model/`` follows it bit for bit. Targets and limits are
+the statement of work's, kept in ``signoff/mcf.limits.toml`` and
+``signoff/mcf_slice.limits.toml``.
+
+Data and stream order
+---------------------
+
+A sample is 32 bits, I in bits 15:0 and Q in bits 31:16, both two's
+complement. A beat carries four samples, sample k in bits 32k+31:32k.
+
+The image is 32 lines wide and 32R samples deep, where R is the number of tile
+rows (register ``CONTROL.TILE_ROWS``). Slice s owns lines 4s to 4s+3. A tile row
+is 32 axial samples by 32 lines by 16 frames, 16,384 samples in 4,096 beats.
+An ensemble is the R tile rows of one image, each with its 16 frames.
+
+The stream carries tile row 0 to R-1 of an ensemble in turn. Within a tile row
+the beats run frame by frame (f = 0 to 15), and within a frame beat n = 0 to 255
+holds
+
+- slice s = n mod 8,
+- line l = (n / 8) mod 4 of that slice (image line 4s + l),
+- axial beat q = n / 32, that is axial samples 4q to 4q+3, sample k at axial 4q+k.
+
+Beat n of a frame therefore belongs to slice n mod 8, and each slice receives
+exactly one beat in eight. ``in_first`` is high on beat 0 of frame 0 of tile
+row 0 of an ensemble and low on every other beat. The output has the same
+order, and ``out_first`` marks the same position.
+
+Algorithm
+---------
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift right (floor),
+``sat16`` clamps to -32768..32767, ``clamp(i)`` clamps an axial index to 0..31.
+Each tile row is processed on its own: no sample of another tile row is ever
+used.
+
+Envelope
+~~~~~~~~
+
+``env = min(255, (|I| + |Q|) >> 8)``, where |-32768| is 32768. The envelope of
+sample (f, l, a) is written e_f(l, a).
+
+Reference lines
+~~~~~~~~~~~~~~~
+
+Frame 0 is the reference. Slice s uses lines l = -1 to 4 of frame 0: its own
+lines 0 to 3, line -1 (line 3 of slice s-1, the left halo) and line 4 (line 0
+of slice s+1, the right halo). Slice 0 repeats its own line 0 as line -1, and
+slice 7 its own line 3 as line 4. Halo beats are kept in the reference window
+only and are never written to the tile store.
+
+Block matching
+~~~~~~~~~~~~~~
+
+Block b (0 or 1) of a slice holds axial samples 16b to 16b+15 of its four
+lines, 64 samples. For frames f = 1 to 15 and each of the 21 lags
+(da = -3..+3 axial, dl = -1..+1 line) the sum of absolute differences is
+
+``S(da, dl) = sum over l = 0..3, a = 16b..16b+15 of | e_f(l, a) - e_0(l + dl, clamp(a + da)) |``
+
+which lies in 0..16,320 (14 bits).
+
+Peak and subpixel fit
+~~~~~~~~~~~~~~~~~~~~~
+
+The winning lag is the first of the following list whose sum equals the
+minimum of all 21 sums:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rank
+     - lags (da, dl)
+   * - 0 to 4
+     - (0,0) (-1,0) (+1,0) (0,-1) (0,+1)
+   * - 5 to 10
+     - (-2,0) (+2,0) (-1,-1) (+1,-1) (-1,+1) (+1,+1)
+   * - 11 to 16
+     - (-3,0) (+3,0) (-2,-1) (+2,-1) (-2,+1) (+2,+1)
+   * - 17 to 20
+     - (-3,-1) (+3,-1) (-3,+1) (+3,+1)
+
+A block of equal sums (zero, constant or saturated envelope) therefore gives
+(0, 0).
+
+Let S0 be the winning sum at (da, dl). The axial fraction uses
+Sm = S(da-1, dl) and Sp = S(da+1, dl) when -3 < da < 3, the lateral fraction
+Sm = S(da, -1) and Sp = S(da, +1) when dl = 0. Otherwise that fraction is 0.
+With c = Sm - 2 S0 + Sp and u = Sm - Sp:
+
+- if c <= 0 the fraction is 0,
+- else the fraction is sign(u) * min(8, floor(8 |u| / c)), in sixteenths of a sample.
+
+Because S0 is the minimum, |u| <= c, so the magnitude never exceeds 8 (one
+half). The clamp stays in the datapath. The quotient comes from an iterative
+divider, never a combinational one.
+
+Displacement word
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - axial displacement, 16 da + axial fraction, signed, sixteenths (-56..56)
+   * - 15:8
+     - lateral displacement, 16 dl + lateral fraction, signed, sixteenths (-24..24)
+   * - 29:16
+     - S0, the winning sum
+   * - 31:30
+     - zero
+
+Frame 0 is matched against itself before its reference lines are complete, so
+its word is zero by definition (DR2). Frame 0 samples still pass the
+correlation array at the same pace as every other frame, and frame 0 words go
+through the median like the others.
+
+Lateral median
+~~~~~~~~~~~~~~
+
+For each block and frame the median unit takes the raw words of slices s-1, s
+and s+1 (slice 0 uses its own word for s-1, slice 7 for s+1). The filtered
+word has axial = median of the three axial fields, lateral = median of the
+three lateral fields (both signed) and S0 of slice s. The filtered word is the
+one stored in the displacement store and used by the resampler. Only its axial
+field moves samples: the interpolator is one-dimensional.
+
+Interpolator
+~~~~~~~~~~~~
+
+For a frame-line x[0..31] and a position 16a + d in sixteenths, with
+n = a + (d >> 4) and phase p = d & 15,
+
+``I(x, a, d) = sat16((h[p][0] x[clamp(n-1)] + h[p][1] x[clamp(n)] + h[p][2] x[clamp(n+1)] + h[p][3] x[clamp(n+2)] + 128) >> 8)``
+
+separately for I and Q. The taps are cubic Lagrange weights at t = p/16,
+rounded to 1/256 with h[p][1] set so that each row sums to 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - h0
+     - h1
+     - h2
+     - h3
+   * - 0
+     - 0
+     - 256
+     - 0
+     - 0
+   * - 1
+     - -5
+     - 248
+     - 16
+     - -3
+   * - 2
+     - -9
+     - 236
+     - 34
+     - -5
+   * - 3
+     - -12
+     - 224
+     - 52
+     - -8
+   * - 4
+     - -14
+     - 210
+     - 70
+     - -10
+   * - 5
+     - -15
+     - 194
+     - 89
+     - -12
+   * - 6
+     - -16
+     - 179
+     - 107
+     - -14
+   * - 7
+     - -16
+     - 161
+     - 126
+     - -15
+   * - 8
+     - -16
+     - 144
+     - 144
+     - -16
+   * - 9
+     - -15
+     - 125
+     - 162
+     - -16
+   * - 10
+     - -14
+     - 107
+     - 179
+     - -16
+   * - 11
+     - -12
+     - 88
+     - 195
+     - -15
+   * - 12
+     - -10
+     - 70
+     - 210
+     - -14
+   * - 13
+     - -8
+     - 52
+     - 224
+     - -12
+   * - 14
+     - -5
+     - 34
+     - 236
+     - -9
+   * - 15
+     - -3
+     - 17
+     - 247
+     - -5
+
+Phase 0 is the identity, so a zero displacement passes samples unchanged.
+
+Realign, wall filter and map-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let d_f,b be the filtered axial displacement of block b in frame f (d_0,b = 0),
+and b(a) = a >> 4. A displacement d means that frame f at axial a matches
+frame 0 at a + d, so the realign reads frame f at a - d and the map-back
+returns it to a + d. For each line of the slice:
+
+1. Realign: ``y_f[a] = I(x_f, a, -d_f,b(a))``.
+2. Wall filter, per pixel and separately for I and Q, with
+   p1(f) = 2f - 15 and p2(f) = ((2f - 15)^2 - 85) / 4:
+
+   - ``c0 = sum y_f``, ``c1 = sum p1(f) y_f``, ``c2 = sum p2(f) y_f`` over f = 0..15
+   - ``fit_f = (c0 * 2^20 + c1 * 12336 * p1(f) + c2 * 2937 * p2(f) + 2^23) >> 24``
+   - ``w_f = sat16(y_f - fit_f)``
+
+   p0 = 1, p1 and p2 are the discrete orthogonal polynomials over 16 points,
+   with squared norms 16, 1360 and 5712, and 12336 and 2937 are 2^24 divided by
+   the last two, rounded. p2 runs 35, 21, 9, -1, -9, -15, -19, -21 for
+   f = 0..7 and mirrors for f = 8..15.
+3. Map-back: ``z_f[a] = I(w_f, a, d_f,b(a))``.
+
+The output beat of frame f, line l, axial beat q carries z_f[4q..4q+3] of that
+line.
+
+Modes
+~~~~~
+
+``CONTROL.MC_BYPASS`` sets every d to 0 in the realign and the map-back (the
+displacements are still estimated, filtered and stored). ``CONTROL.WF_BYPASS``
+sets w = y. With both set, the output equals the input. The distributor samples
+both bits at beat 0 of each tile row, and they hold for the whole of that row.
+
+Slice schedule
+--------------
+
+Tile store
+~~~~~~~~~~
+
+Each slice has sixteen ``fakeram7_128x64`` banks in eight pairs. Pair b holds
+frames 2b and 2b+1; its macro A is side A and macro B side B of the ping-pong
+store. Tile row t uses side A when t is even and side B when t is odd, counting
+tile rows since the core reset (not within the ensemble). A word holds two
+axially adjacent samples of one line and frame, the lower axial sample in bits
+31:0. The word address is ``{frame LSB, line[1:0], axial pair[3:0]}``. A beat
+is two whole words of one bank, so no write mask is needed.
+
+Each pair performs at most one access per cycle, read or write, to one of its
+two macros. The side select and the read data register sit beside the pair:
+a request presented in cycle k is registered at the end of cycle k, reaches the
+macro in cycle k+1 and its read data is in the pair's data register in cycle
+k+3.
+
+Slot table
+~~~~~~~~~~
+
+A 3-bit phase counter in each slice, cleared by the core reset, counts cycles
+modulo 8. Each pair is owned in every phase by exactly one user:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - owner
+     - use
+   * - 0, 4
+     - fill
+     - write one word of a kept beat
+   * - 2, 6
+     - pass 1
+     - read or write one address on all eight banks of a side
+   * - 1, 3, 5, 7
+     - pass 2
+     - read one word
+
+Proof of the table: the owners are disjoint and cover the eight phases, and
+each user presents requests only in its own phases (an assertion in the RTL
+checks this). A slice receives at most one beat in eight cycles (its beats are
+one position in eight of a strictly ordered stream), so the fill needs at most
+two writes in eight cycles and two slots serve it with a two-beat buffer.
+Pass 2 needs four reads for each output beat and emits at most one beat in
+eight cycles. Pass 1 needs 512 accesses on every bank, 1,024 cycles at two
+slots in eight for the realign and 1,536 for the wall filter (below).
+
+Pass 1
+~~~~~~
+
+Pass 1 starts T = 128 cycles after the slice's input register holds the tile
+row's last beat (beat 255 of frame 15, which belongs to slice 7 but is seen by
+every slice) and ends within P1 = 2,816 cycles. It has three steps:
+
+1. Load the row's 32 filtered axial displacements from the displacement store.
+2. Realign sweep. Every bank realigns its own two frames in place. The sweep
+   walks the word address from 0 to 127, one read and one write per bank each
+   eight cycles, with the same address on all banks. Each bank keeps a window
+   of seven words (pairs p-3 to p+3 of the frame-line) and writes pair p after
+   it has read pair p+3, or the last pair of the frame-line.
+3. Wall-filter sweep. For each of the 64 pixel pairs (line, axial pair) it
+   reads the even frames (address frame LSB 0) and the odd frames (frame LSB 1)
+   on all eight banks, filters the 16 frames of both pixels, and writes both
+   words back, at one pixel pair every 24 cycles.
+
+Proof that the in-place write trails every live tap: output pair p of a
+frame-line needs samples 2p + n - 1 to 2p + 1 + n + 2 with n = d >> 4 in -4..3,
+which lie in pairs p-3 to p+3. All of them are in the window registers when
+pair p is computed, because the window is filled by reads in address order and
+pair p+3 is read before pair p is computed. The memory word of pair p is read
+at step p-3 and written at step p or later, so every word is read before it is
+overwritten, and no tap is ever taken from memory after its word was written.
+The wall-filter sweep reads and writes the same two addresses of one pixel
+pair, reading both before writing either.
+
+Pass 2 and the hand-over to the fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 2 of a tile row may start reading in the slice T + P1 cycles after the
+slice's last-beat arrival. The map-back engine reads the four words that hold
+the seven taps of the beat's four samples (phases 1, 3, 5, 7), interpolates and
+puts the beat into an output buffer of four beats. It runs ahead of the output
+until the buffer is full. The beat leaves the slice when its tick (below)
+arrives. The buffer is never empty when a tick for this slice arrives; an
+assertion checks this.
+
+The fill of tile row t+2 shares a side with pass 2 of tile row t. The
+distributor accepts a beat of frame f of tile row t+2 only when every tick of
+frames 0 to f of tile row t has been issued, or when tile row t has no output
+left. Every read of frame f precedes the tick of the last beat of frame f, so
+the fill never overwrites a word that pass 2 still needs. At full rate this
+rule never holds the input, since T + P1 = 2,944 cycles is below 3,840 (the
+output of row t reaches frame f+1 256 cycles before row t+2's fill reaches
+frame f).
+
+Pass 1 of tile row t+1 runs on the other side while pass 2 of tile row t runs,
+so the two engines are separate datapaths.
+
+Ticks, credits and latency
+--------------------------
+
+The distributor issues one tick for each output beat. Tick j of tile row t
+sends output beat j of that row: it reaches every slice, and slice j mod 8
+sends beat j. The first tick of tile row t is issued 128 + 2,816 + 64 cycles
+after the distributor's broadcast register holds the row's last beat, or later
+when the previous row's ticks have not all been issued. Ticks are then issued
+one a cycle while the merge has credit.
+
+The merge buffer holds 16 beats, counting its output register. The distributor
+starts with 16 credits, spends one for each tick, and gets one back five cycles
+after each output transfer. A tick needs a credit, so a beat never reaches a
+full buffer, and with ``out_ready`` held high the credits never run out.
+
+Pipeline latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - ``in_valid`` and ``in_ready`` at edge a
+     - distributor broadcast register
+     - a + 1
+   * - broadcast register at edge b
+     - spine register of column c
+     - b + 1 + c
+   * - spine register of column c
+     - slice input register
+     - + 1
+   * - tick in slice input register at edge i
+     - slice ``merge_`` output register
+     - i + 1
+   * - slice output register of column c at edge o
+     - merge stage of column c, then to column 3
+     - o + 1, then + (3 - c)
+   * - merge stage 3 at edge m
+     - output register, transfer with ``out_ready`` high
+     - m + 2, transfer at m + 3
+
+Column c holds slices c (south row) and 7 - c (north row). With a continuous
+input and ``out_ready`` held high, output beat j of tile row t transfers at
+edge ``a_last + 1 + 2,944 + 64 + j + 10``, where a_last is the acceptance edge
+of the row's last beat. Every output beat therefore leaves exactly
+
+    D = 4,096 + T + P1 + M = 4,096 + 128 + 2,816 + 74 = 7,114 cycles
+
+after the input beat at the same stream position, with M = 74 (the 64-cycle
+prefill allowance and the 10 cycles of the ticks' path). The model computes D
+and the testbench requires it exactly.
+
+Back-pressure on ``out_ready`` stops the credits and so the ticks, and through
+the hand-over rule, the input. A tick and its beat travel the same column
+delays, so the slices' beats reach the merge in their slots whatever the
+stalls (second review, case 4).
+
+Displacement round trip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice registers its raw word on ``disp_out_*`` with its tag (block,
+frame). The median unit keeps the last word of every slice. When the words of
+slices s-1, s and s+1 with the same tag are all present, it sends the filtered
+word to slice s. The word is in slice s's input register at most seven cycles
+after the edge at which the later of the three ``disp_out_valid`` rose (the
+RTL takes five). The slice writes it to its displacement store at address
+``{row mod 8, block, frame}``, where row is the tile row index within the
+ensemble. A slice's next raw word comes at least 120 cycles later, so a word
+is never overwritten before its median is taken.
+
+T covers the slice's last beat (eight cycles in the array), the block's
+hand-over, the peak scan and both divisions (under 40 cycles), the round trip
+and the store write, about 70 cycles for the worst slice; T = 128 leaves the
+rest as margin.
+
+Clocks, resets and gating
+-------------------------
+
+Clocks
+~~~~~~
+
+``clk`` (1.0 GHz) drives every slice and all of the top except the register
+port's own side of ``mcf_regs``, which runs on ``reg_clk`` (100 MHz,
+asynchronous to ``clk``). The register handshake crosses with two-flop
+synchronizers on the request and on the acknowledge. Address, write data and
+read data are held stable while the request is up, and are taken only behind
+the synchronized handshake.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously by its pin
+(``rst_n``, ``reg_rst_n``, active low) and released through a two-flop
+synchronizer. Every other flop resets synchronously, from registered copies of
+the synchronizer output, so every other flop can be a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n`` alone
+     - ``in_ready`` and ``out_valid`` fall at once (they are gated by the
+       synchronizer output). The distributor, merge, median, the slices and
+       the configuration and status registers return to their reset values.
+       Beats in flight are lost, and the next accepted beat is beat 0 of tile
+       row 0 of an ensemble, using side A. The SRAM contents are kept, so the
+       displacement field of earlier rows can still be read. A register access
+       under way waits, and is carried out after the reset ends (below).
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` falls and the register side returns to idle, as does the
+       core side of the handshake. An access under way is abandoned: a write
+       whose request had reached the core may or may not have taken effect.
+       The core domain and the stream are untouched.
+
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_n`` rises, ``in_ready`` stays low until the wake-up below has run, and
+the first beat accepted is the first ``in_valid`` beat after that.
+
+A register access that reaches the core side while the core is in reset, or
+that is under way when ``rst_n`` is asserted, is kept by the core side of the
+handshake (reset only by the register reset) and issued again once the core
+reset has ended. A read then returns the value after the reset; a write takes
+effect after the reset. The outcome does not depend on the phase of the reset
+within the access (DR7, second review case 2).
+
+Clock gating
+~~~~~~~~~~~~
+
+Every slice has two gates at its clock root, both kit ICG cells behind
+``mcf_clock_gate``:
+
+- The always-on gate drives the enable logic and nothing else. Its enable is a
+  kept register set by the reset, ORed with the slice's reset input, so the
+  branch gets edges while the reset is applied even if the register powered up
+  at 0 (second review case 3).
+- The main gate drives every other flop of the slice and the SRAM clocks. Its
+  enable register, on the always-on branch, is set while ``dist_active`` is
+  high, while a register request is pending for the slice, while the reset is
+  applied and for 16 cycles after it.
+
+``dist_active`` comes from the distributor with the broadcast. It is high while
+a tile row is partly received, while any received row has output left, for 32
+cycles after the last tick, and from the first ``in_valid`` of a wake-up. A
+tile row paused after its first frames therefore keeps the slices clocked until
+its displacements and output are done (second review case 1).
+
+Wake-up: when ``dist_active`` is low and ``in_valid`` rises, the distributor
+raises ``dist_active`` and keeps ``in_ready`` low for eight more cycles, so
+every slice's main gate is open before the first beat arrives. The wake-up
+costs eight cycles once per idle period and never during a stream.
+
+Gate test pins take ``scan_en``. The flow's SDC leaves ``scan_en`` free, and the
+sign-off modes set it by case analysis (0 in ``func``, 1 in ``shift``).
+
+Scan
+~~~~
+
+``mcf_slice`` has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), stitched by
+location after the first global placement. The top has 34 chains: bits 4s to
+4s+3 pass through slice s, bit 32 holds the top's ``clk`` flops and bit 33 its
+``reg_clk`` flops. No chain mixes clocks, and no chain ends on a synchronizer's
+first stage. The scan ports are declared in the RTL, with ``scan_out`` tied low
+until stitching. In ``shift`` mode every clock runs at 10 ns.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core reset from the top's reset pipeline, active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+   * - ``cfg_slice_id``
+     - in
+     - 3
+     - slice index, tied at the top
+   * - ``dist_valid``, ``dist_data``
+     - in
+     - 1, 128
+     - broadcast beat
+   * - ``dist_frame``, ``dist_pos``, ``dist_row``
+     - in
+     - 4, 8, 3
+     - frame, beat index n within the frame, tile row index mod 8
+   * - ``dist_first``, ``dist_last``, ``dist_mode``
+     - in
+     - 1, 1, 2
+     - row 0 of an ensemble, last beat of the row, mode bits of the row
+   * - ``dist_tick``, ``dist_active``
+     - in
+     - 1, 1
+     - pass-2 tick, work in flight
+   * - ``merge_valid``, ``merge_data``, ``merge_first``
+     - out
+     - 1, 128, 1
+     - output beat, registered
+   * - ``disp_out_valid``, ``disp_out_word``, ``disp_out_tag``
+     - out
+     - 1, 32, 5
+     - raw displacement word, tag {block, frame}
+   * - ``disp_in_valid``, ``disp_in_word``, ``disp_in_tag``
+     - in
+     - 1, 32, 5
+     - filtered displacement word
+   * - ``cfg_req``, ``cfg_addr``
+     - in
+     - 1, 8
+     - read of the displacement store, address {row mod 8, block, frame}
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - four-phase acknowledge and read data
+
+Every slice input is registered in the slice and every output comes from a
+register, so the partition's port budgets follow the spine distances (see
+Timing budgets).
+
+Timing budgets
+--------------
+
+The sample ports have 450 ps of input delay and 400 ps of output delay, which
+leaves about 500 ps from pin to register. ``in_*`` and ``out_*`` are therefore
+registered at the die edge, and ``in_ready`` comes from a skid buffer there.
+``in_ready`` and ``out_valid`` pass one AND gate with the reset synchronizer's
+output after their registers (DR8), bounded by a written maximum delay.
+
+The register port has 4 ns each way on ``reg_clk``.
+
+The broadcast bus and the merge chain are registered once per slice column,
+about 150 um, and every slice port is registered inside the slice. A slice
+input therefore sees a path from a spine register at most one column away
+(about 150 um of M5 and M6 wire, about 150 ps with repeaters), which leaves the
+slice's own input register about 700 ps. The partition SDC gives every slice
+input and output 300 ps, well inside this.
+
+The tile-store read path at SS is 1,000 ps, less 30 ps of uncertainty and
+240 ps of derated access, less the setup of the data register and 5% OCV on the
+rest, which leaves about 600 ps for the side select and its wire. Each pair's
+two macros are placed together with the select and the data register at their
+pins.

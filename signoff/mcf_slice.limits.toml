@@ -1,0 +1,35 @@
+# Faujasite-MCF slice (module mcf_slice), hardened and placed eight times
+# at the top: the specification's limits. Port budgets are the
+# partition's own and follow the top's.
+kind = "block"
+kit = "asap7"
+cells = 52000                  # twice the 26,000 estimated for one slice
+
+[limits]
+ir_drop_pct = 3                # static drop per rail
+
+[routing]
+top_layer = "M6"               # slices route on M1 to M6
+top_supply_layer = "M6"        # M7 is the top's; M8 and M9 are the top's power
+
+[power]
+macro_mw.fakeram7_128x64 = 2.0 # each active 128x64 tile-store macro
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Sixteen fakeram7_128x64 tile-store banks and one fakeram7_256x32
+# displacement-field store: 16 x 361.152 + 351.12 um2.
+[[goal]]
+figure = "macro_area_um2"
+min = 6129.0
+max = 6130.1

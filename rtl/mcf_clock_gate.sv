@@ -1,0 +1,16 @@
+// Clock gate built from the kit's integrated clock-gating cell.
+module mcf_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .ENA  (en),
+    .SE   (test_en),
+    .CLK  (clk),
+    .GCLK (gclk)
+  );
+
+endmodule

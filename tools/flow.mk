@@ -1,0 +1,53 @@
+# SYNTHESIS AND LAYOUT TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# The stock flow runs every layout step in laypnr, and starts from the netlist of gatesyn.
+orfs_tools = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(1)
+
+# Layout scripts of our own run in laypnr too.
+pnr_run = $(LAYPNR) -exit -no_init
+
+# SYNTHESIS
+# $(call synthesize,TOP,SDC,SOURCES) writes $@ and its reports beside it. The sources are copied first,
+# so the equivalence check later reads exactly the RTL that was built.
+define synthesize
+	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	@cp $(3) $(@D)/rtl/
+	@echo $(addprefix $(@D)/rtl/,$(notdir $(3))) > $(@D)/sources.f
+	$(GATESYN) --run-record $(@D)/record.json $(MCF_ROOT)/tools/synth.tcl $(1) $(@D) $(2) \
+	  $(addprefix $(@D)/rtl/,$(notdir $(3))) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log || true
+endef
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the real
+# build folder with its inputs one level below. The scan outputs are off both sides, and scan_en is held low.
+EQCHECK_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+                      $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+
+# $(call equivalence,LEVEL,LIBS,CLOCKS,JOB_LINES) proves the placed netlist of a level
+# against its synthesized RTL; LIBS are the views of its hardened blocks.
+define equivalence
+	rm -rf $(realpath $(FLOW_BUILD))/$(1)/eqcheck && mkdir -p $(realpath $(FLOW_BUILD))/$(1)/eqcheck/in
+	cd $(realpath $(FLOW_BUILD))/$(1)/eqcheck && RESULTS=$(realpath $(FLOW_BUILD))/$(1)/results/asap7/$(1)/base \
+	  NETLIST=in/placed.v $(pnr_run) $(MCF_ROOT)/flow/netlist.tcl > netlist.log 2>&1
+	cp -r $(FLOW_BUILD)/$(1)/synth/stages $(realpath $(FLOW_BUILD))/$(1)/eqcheck/in/stages
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS) $(2)) \
+	  --remove-port scan_out \
+	  -o $(realpath $(FLOW_BUILD))/$(1)/eqcheck/in/ref.v --findings $(realpath $(FLOW_BUILD))/$(1)/eqcheck/findings.txt \
+	  $$(cat $(FLOW_BUILD)/$(1)/synth/sources.f) > $(realpath $(FLOW_BUILD))/$(1)/eqcheck/ref.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(EQCHECK_LIBS) $(2)))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "clock: [$(3)]" "constants: {scan_en: 0}" $(4) \
+	  "hints: [in/stages]" "budget_wall_s: 3600" "threads: 8" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(realpath $(FLOW_BUILD))/$(1)/eqcheck/job.yaml
+	cd $(realpath $(FLOW_BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > result.txt 2>&1; \
+	  status=$$?; tail -5 result.txt; exit $$status
+endef
+comma := ,
+space := $(eval) $(eval)

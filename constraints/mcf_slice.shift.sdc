@@ -1,0 +1,6 @@
+set clock_period 10000
+source [file join [file dirname [info script]] mcf_slice.sdc]
+
+# MODE
+# Shift mode holds the scan multiplexers on and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]

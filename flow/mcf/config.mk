@@ -1,0 +1,32 @@
+export DESIGN_NAME = mcf
+export PLATFORM = asap7
+export SDC_FILE = $(MCF_ROOT)/constraints/mcf.sdc
+export VERILOG_FILES = $(MCF_NETLIST)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+# Flops without a scan twin stay out of repair too, and SLVT is kept off flops and clock gates.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* *DFF*_SL SDF*_SL ICG*
+export ADDITIONAL_LEFS = $(MCF_SLICE_VIEWS)/mcf_slice.lef
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MCF_SLICE_VIEWS)/mcf_slice_ss.lib
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MCF_SLICE_VIEWS)/mcf_slice_ff.lib
+export ADDITIONAL_LIBS = $(MCF_SLICE_VIEWS)/mcf_slice_ss.lib
+export CORNERS = ss ff
+
+# FLOORPLAN
+include $(MCF_FLOORPLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(MCF_FLOORPLAN)/macros.tcl
+# Macros are placed by the floorplan, which draws its own halos.
+export MACRO_PLACE_HALO = 0 0
+export FOOTPRINT_TCL = $(MCF_FLOORPLAN)/pins.tcl
+export PDN_TCL = $(MCF_ROOT)/flow/pdn_top.tcl
+export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_MAP = clk:32 reg_clk:33
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,32 @@
+export DESIGN_NAME = mcf_slice
+export PLATFORM = asap7
+export SDC_FILE = $(MCF_ROOT)/constraints/mcf_slice.sdc
+export VERILOG_FILES = $(MCF_NETLIST)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+# Flops without a scan twin stay out of repair too, and SLVT is kept off flops and clock gates.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* *DFF*_SL SDF*_SL ICG*
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+include $(MCF_FLOORPLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(MCF_FLOORPLAN)/macros.tcl
+# Macros are placed by the floorplan, which draws its own halos.
+export MACRO_PLACE_HALO = 0 0
+export FOOTPRINT_TCL = $(MCF_FLOORPLAN)/pins.tcl
+export PDN_TCL = $(MCF_ROOT)/flow/pdn_slice.tcl
+export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.56
+export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAIN_MAP = clk:0 clk:1 clk:2 clk:3
+export SKIP_REPORT_METRICS = 1

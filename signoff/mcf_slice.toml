@@ -1,0 +1,40 @@
+include = "signoff/mcf_slice.limits.toml"
+design = "designs/mcf_slice.json"
+
+
+[files]
+synth = "build/flow/mcf_slice/synth/mcf_slice.v"
+def = "build/flow/mcf_slice/results/asap7/mcf_slice/base/6_final.def"
+gds = "build/flow/mcf_slice/results/asap7/mcf_slice/base/6_final.gds"
+
+# Every slice input and output is registered in the slice, and a spine register sits at most one
+# column away, so each port gets 300 ps of the period at the slice edge.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcf_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcf_slice.shift.sdc"]
+
+# Memories behave as our own models, which write plainly.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"

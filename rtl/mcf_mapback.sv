@@ -322,8 +322,12 @@ module mcf_mapback (
   end
 
   always_ff @(posedge clk) begin
-    if (land_valid[3]) begin
-      entry_data[land_entry[3]][16 * land_slot[3] +: 16] <= result;
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (land_valid[3] && land_entry[3] == 2'(entry) && land_slot[3] == 3'(slot)) begin
+          entry_data[entry][16 * slot +: 16] <= result;
+        end
+      end
     end
     if (issue_start) begin
       entry_first[write_entry] <= buffer_first[next_buffer];

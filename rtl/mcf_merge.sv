@@ -113,7 +113,17 @@ module mcf_merge (
   // out_ready selects it without waiting for the count.
   always_ff @(posedge clk) begin
     if (!out_valid_q || out_ready) begin
-      {out_first, out_data} <= head;
+      out_data <= head[127:0];
+    end
+  end
+
+  // The flag is qualified by the load, so it reads 0 from reset on and never
+  // carries a stale or unknown buffer entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+    end else if (!out_valid_q || out_ready) begin
+      out_first <= load & head[128];
     end
   end
 

@@ -1,6 +1,6 @@
 // One slice processes four image lines of the stream.
 module mcf_slice #(
-  parameter int LANES = 12
+  parameter int LANES = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -18,6 +18,7 @@ module mcf_tb;
   localparam int WAKE_MIN          = 8;
   localparam int WAKE_MAX          = 16;
   localparam real REG_SKEW         = 1.0;   // ns after a reg_clk edge at which the master drives
+  localparam real ACK_CROSSING     = 9.0;   // ns before reg_ack rises by which the core side has answered
 
   localparam logic [7:0] ADDR_ID           = 8'h00;
   localparam logic [7:0] ADDR_CONTROL      = 8'h01;
@@ -171,6 +172,8 @@ module mcf_tb;
 
   longint access_req_cycle = 0;
   longint access_ack_cycle = 0;
+  real    ack_rise_ns = -1.0;
+  real    core_reset_ns = -1.0;
   int     select_shadow = 0;
 
   // REPORTING
@@ -363,6 +366,9 @@ module mcf_tb;
   end
 
   // REGISTER PORT MONITOR
+
+  always @(posedge reg_ack) ack_rise_ns = $realtime;
+  always @(negedge rst_n) core_reset_ns = $realtime;
 
   logic        ack_before = 1'b0;
   logic        req_before = 1'b0;
@@ -577,7 +583,11 @@ module mcf_tb;
 
   // CORE AND REGISTER RESETS
 
+  // The design's assertions stay off until the power-on reset has reached
+  // every register, because from a random start they judge state that the
+  // reset has not yet cleared.
   task automatic power_on_reset();
+    $assertoff;
     #0.25;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
@@ -592,6 +602,7 @@ module mcf_tb;
     #3.1;
     reg_rst_n = 1'b1;
     repeat (8) @(posedge clk);
+    $asserton;
   endtask
 
   task automatic pulse_core_reset(real release_phase);
@@ -909,7 +920,9 @@ module mcf_tb;
   endtask
 
   // A core reset at a chosen point of an access. A write always takes effect. A read is judged by where the reset
-  // fell as the register side sees it: before the request, after the acknowledge, or between the two.
+  // fell as the register side sees it: before the request, after the acknowledge, or between the two. The
+  // acknowledge crosses two reg_clk flops, so a reset that falls less than a reg_clk period before reg_ack rises
+  // comes after the core side has read, and that read must return the value from before the reset.
   localparam int KIND_READ  = 0;
   localparam int KIND_WRITE = 1;
   localparam int KIND_DISP  = 2;
@@ -920,7 +933,7 @@ module mcf_tb;
     logic [31:0] value;
     logic [31:0] after_value;
     int result;
-    int where = 0;                // 0 before the request, 1 between, 2 after the acknowledge
+    int where = 0;                // 0 before the request, 1 between, 2 after the acknowledge, 3 after the core read
     int word = 16 + 5;
     int disp_word_index = disp_index(0, 0, word);
     string what;
@@ -962,6 +975,7 @@ module mcf_tb;
       end
     join
     if (result != ACCESS_DONE) return;
+    if (where == 1 && ack_rise_ns - core_reset_ns < ACK_CROSSING) where = 3;
 
     case (kind)
       KIND_READ: what = "CONTROL read";
@@ -970,11 +984,12 @@ module mcf_tb;
     endcase
     if (where == 0) what = {what, " with a core reset before the request"};
     else if (where == 2) what = {what, " with a core reset after the acknowledge"};
-    else what = {what, $sformatf(" with a core reset %0.1f ns into the access", delay_ns)};
+    else what = {what, $sformatf(" with a core reset %0.1f ns into the access, %0.1f ns before reg_ack",
+                                 delay_ns, ack_rise_ns - core_reset_ns)};
     case (kind)
       KIND_READ: begin
         if (where == 0 && value !== CONTROL_RESET) fail($sformatf("%s returned %08h, expected %08h", what, value, CONTROL_RESET));
-        if (where == 2 && value !== before_value) fail($sformatf("%s returned %08h, expected %08h", what, value, before_value));
+        if (where >= 2 && value !== before_value) fail($sformatf("%s returned %08h, expected %08h", what, value, before_value));
         if (where == 1 && value !== CONTROL_RESET && value !== before_value)
           fail($sformatf("%s returned %08h, expected %08h or %08h", what, value, before_value, CONTROL_RESET));
         repeat (40) @(posedge clk);
@@ -993,6 +1008,40 @@ module mcf_tb;
         repeat (40) @(posedge clk);
       end
     endcase
+  endtask
+
+  // A register reset abandons a DISP_DATA read that waits at the core side for a core reset to end. Both sides of
+  // the handshake return to idle, so the read raised at once after the register reset returns its own register,
+  // wherever the core reset ends.
+  task automatic abandon_waiting_read(real release_ns);
+    logic [31:0] value;
+    int result;
+    string what = $sformatf("after a DISP_DATA read abandoned in a core reset that ended %0.1f ns into the register reset",
+                            release_ns);
+    reg_write_word(ADDR_DISP_SELECT, 32'h0000_0005);
+    fork
+      reg_access(1'b0, ADDR_DISP_DATA + 8'd21, 32'h0, value, result);
+      begin
+        wait (reg_req === 1'b1);
+        #2.0;
+        rst_n = 1'b0;
+        repeat (3) @(posedge reg_clk);
+        #3.3;
+        fork
+          begin
+            #(release_ns);
+            rst_n = 1'b1;
+          end
+          begin
+            pulse_reg_reset();
+            expect_reg(ADDR_ID, ID_VALUE, {"ID ", what});
+          end
+        join
+      end
+    join
+    if (result == ACCESS_DONE) fail("DISP_DATA read acknowledged while the core was in reset");
+    expect_reg(ADDR_CONTROL, CONTROL_RESET, {"CONTROL ", what});
+    select_shadow = -1;
   endtask
 
   // Time from raising reg_req to seeing reg_ack, for a clean access.
@@ -1085,6 +1134,15 @@ module mcf_tb;
       access_under_core_reset(KIND_DISP, 1, delay, number);
     access_under_core_reset(KIND_READ, 2, 0.0, number++);
     access_under_core_reset(KIND_WRITE, 2, 0.0, number++);
+
+    // reads with the reset just before reg_ack, after the core side has read
+    for (real lead = 8.6; lead > 3.0; lead -= 0.7) begin
+      access_under_core_reset(KIND_READ, 1, span_ns - lead, number);
+      number = (number + 1) % 64;
+    end
+
+    // register resets while a read waits for the core reset
+    for (real release_ns = 50.0; release_ns < 100.0; release_ns += 1.7) abandon_waiting_read(release_ns);
 
     // a read and a write in the first register cycle after a core reset
     pulse_core_reset(0.52);
@@ -1214,24 +1272,17 @@ module mcf_tb;
     check_final_state();
   endtask
 
-  // Six frames of both blocks in every slice and row, which takes in the first, the reference and the last frame.
+  // Every word of every row, read as soon as its row slot is final, so each lag of the lag rows is seen winning in
+  // every slice.
   task automatic run_edges();
-    int frames [6] = '{0, 1, 2, 7, 8, 15};
     latency_check = 1'b1;
     configure(cfg[3]);
     fork
       send_stream(0, in_beats - 1, 1'b1);
-      begin
-        wait (accepted == in_beats);
-        repeat (DISP_SETTLE) @(posedge clk);
-        for (int slot = 0; slot < 8; slot++) begin
-          for (int slice = 0; slice < 8; slice++) begin
-            foreach (frames[index]) begin
-              check_disp_word(slice, slot, frames[index]);
-              check_disp_word(slice, slot, 16 + frames[index]);
-            end
-          end
-        end
+      while (disp_next < DISP_WORDS && !finished) begin
+        int checked = disp_next;
+        check_disp_words(1'b1, 32);
+        if (disp_next == checked) repeat (200) @(posedge clk);
       end
     join
     wait_output(4 * longint'(latency_expected) + 4 * longint'(out_beats));

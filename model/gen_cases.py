@@ -170,6 +170,74 @@ def halo_row(rng):
     return quantize(echo)
 
 
+# LAG ROWS
+SHARP_NOISE = (0, 1, 3, 6, 9, 14, 20, 30, 45, 60, 80, 100, 125, 150, 170)
+SMOOTH_AMPLITUDES = (60.0, 40.0, 25.0)
+SMOOTH_AXIAL = (2 * np.pi / 9.0, 2 * np.pi / 5.5, 2 * np.pi / 13.0)    # radians per sample
+SMOOTH_LATERAL = (0.9, 1.7, 0.5)                                       # radians per line
+
+
+def samples_from_envelopes(rng, envelopes):
+    """I/Q samples, shaped (frames, 2, lines, depth), whose envelopes are exactly the given ones."""
+    envelopes = np.asarray(envelopes, dtype=np.int64)
+    total = np.minimum(envelopes * 256 + rng.integers(0, 256, envelopes.shape), 2 * 32767)
+    i_size = rng.integers(np.maximum(0, total - 32767), np.minimum(32767, total) + 1)
+    samples = np.empty((FRAMES, 2, LINES, DEPTH), dtype=np.int64)
+    samples[:, 0] = random_signs(rng, envelopes.shape) * i_size
+    samples[:, 1] = random_signs(rng, envelopes.shape) * (total - i_size)
+    return samples
+
+
+def smooth_texture(phases, line, axial):
+    value = np.full(np.broadcast(line, axial).shape, 128.0)
+    for amplitude, across, along, phase in zip(SMOOTH_AMPLITUDES, SMOOTH_LATERAL, SMOOTH_AXIAL, phases):
+        value += amplitude * np.sin(across * line + along * axial + phase)
+    return value
+
+
+def lag_row(rng, sharp_block, turn):
+    """Every block of frames 1 to 15 copies its own lag of frame 0.
+
+    The sharp block holds envelopes of 0 and 255 with a noise level that
+    changes by frame, so the winning sum runs from 0 to about 5,000 while
+    every other lag sums to about 8,000. Its lags step through the whole
+    table by slice and frame, and turn 0 and turn 1 together give every slice
+    all 21 lags. The other block holds a smooth texture moved by whole and
+    fractional lags, which gives subpixel fractions of every size.
+    """
+    slices = np.arange(LINES) // mcf.LINES_PER_SLICE
+    lines = np.arange(LINES)
+    axial = np.arange(DEPTH)
+    blocks = axial // mcf.BLOCK_DEPTH
+    envelopes = np.zeros((FRAMES, LINES, DEPTH), dtype=np.int64)
+
+    # frame 0
+    sharp = 255 * rng.integers(0, 2, (LINES, DEPTH))
+    phases = rng.uniform(0.0, 2 * np.pi, len(SMOOTH_AMPLITUDES))
+    smooth = np.clip(np.rint(smooth_texture(phases, lines[:, None], axial[None, :])), 0, 255).astype(np.int64)
+    envelopes[0] = np.where(blocks[None, :] == sharp_block, sharp, smooth)
+
+    # frames 1 to 15, one lag per slice and block
+    for frame in range(1, FRAMES):
+        for block in range(mcf.BLOCKS):
+            columns = axial[blocks == block]
+            for slice_index in range(mcf.SLICES):
+                rows = lines[slices == slice_index]
+                if block == sharp_block:
+                    rank = (3 * slice_index + frame - 1 + 15 * turn) % len(mcf.LAG_ORDER)
+                    axial_lag, lateral_lag = mcf.LAG_ORDER[rank]
+                    source = sharp[np.clip(rows + lateral_lag, 0, LINES - 1)][:, mcf.clamp_axial(columns + axial_lag)]
+                    noise = rng.integers(0, SHARP_NOISE[(frame + slice_index) % len(SHARP_NOISE)] + 1, source.shape)
+                    value = np.where(source == 0, noise, 255 - noise)
+                else:
+                    axial_shift = rng.integers(-2, 3) + rng.uniform(-0.45, 0.45)
+                    lateral_shift = rng.integers(-1, 2) * (rng.random() < 0.4) + rng.uniform(-0.45, 0.45)
+                    value = np.clip(np.rint(smooth_texture(phases, rows[:, None] + lateral_shift,
+                                                           columns[None, :] + axial_shift)), 0, 255)
+                envelopes[frame][np.ix_(rows, columns)] = value
+    return samples_from_envelopes(rng, envelopes)
+
+
 # CASES
 @dataclass
 class Case:
@@ -206,7 +274,9 @@ def bypass_case():
 
 def edges_case():
     rng = np.random.default_rng(1011)
-    return Case(4, [zero_row(), constant_envelope_row(rng), saturated_row(rng), halo_row(rng)])
+    rows = [zero_row(), constant_envelope_row(rng), saturated_row(rng), halo_row(rng)]
+    rows += [lag_row(rng, 0, 0), lag_row(rng, 1, 1)]
+    return Case(6, rows)
 
 
 CASES = {
@@ -250,6 +320,14 @@ def check_case(name, case, beats, result):
     if name == "edges":
         envelopes = mcf.envelope(case.rows[2][:, 0], case.rows[2][:, 1])
         assert (envelopes == 255).all(), "row 2 must saturate every envelope"
+        won = [set() for _ in range(mcf.SLICES)]
+        for row, sharp_block in ((4, 0), (5, 1)):
+            envelopes = mcf.envelope(case.rows[row][:, 0], case.rows[row][:, 1])
+            axial, lateral, _ = mcf.find_peak(mcf.block_sums(envelopes))
+            for slice_index in range(mcf.SLICES):
+                won[slice_index] |= set(zip(axial[1:, slice_index, sharp_block].tolist(),
+                                            lateral[1:, slice_index, sharp_block].tolist()))
+        assert all(len(lags) == len(mcf.LAG_ORDER) for lags in won), "rows 4 and 5 must give every slice every lag"
 
 
 def build_case(name, folder):

@@ -3,22 +3,33 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
-# The stock flow runs every layout step in laypnr, and starts from the netlist of gatesyn.
-orfs_tools = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(1)
+# The stock flow runs every layout step in laypnr, and starts from the netlist of gatesyn. Settings
+# of laypnr's own come in by hooks of the first placement step and of global routing, and count
+# among those stages' inputs.
+place_hook = $(MCF_ROOT)/tools/layout_settings.tcl
+route_hook = $(MCF_ROOT)/tools/route_settings.tcl
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound, 30 ps, keeps
+# every register within the 30 ps of the mean that sign-off allows on port paths, and 60 ps of slew
+# at SS stays under the 60 ps that it allows at TT. The clock tree stage counts these among its inputs.
+tree_args = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+
+orfs_tools = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(1) PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(place_hook) \
+             PRE_GLOBAL_ROUTE_TCL=$(route_hook) CTS_ARGS="$(tree_args)"
 
 # Layout scripts of our own run in laypnr too.
 pnr_run = $(LAYPNR) -exit -no_init
 
 # SYNTHESIS
-# $(call synthesize,TOP,SDC,SOURCES) writes $@ and its reports beside it. The sources are copied first,
-# so the equivalence check later reads exactly the RTL that was built.
+# $(call synthesize,TOP,SDC,SOURCES,FOLDER) writes FOLDER/TOP.v and its reports beside it. The sources are
+# copied first, so the equivalence check later reads exactly the RTL that was built.
 define synthesize
-	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
-	@cp $(3) $(@D)/rtl/
-	@echo $(addprefix $(@D)/rtl/,$(notdir $(3))) > $(@D)/sources.f
-	$(GATESYN) --run-record $(@D)/record.json $(MCF_ROOT)/tools/synth.tcl $(1) $(@D) $(2) \
-	  $(addprefix $(@D)/rtl/,$(notdir $(3))) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log || true
+	@rm -rf $(4)/rtl && mkdir -p $(4)/rtl
+	@cp $(3) $(4)/rtl/
+	@echo $(addprefix $(4)/rtl/,$(notdir $(3))) > $(4)/sources.f
+	$(GATESYN) --run-record $(4)/record.json $(MCF_ROOT)/tools/synth.tcl $(1) $(4) $(2) \
+	  $(addprefix $(4)/rtl/,$(notdir $(3))) > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; false)
+	grep -h "FLOW-040\|FLOW-042" $(4)/synth.log || true
 endef
 
 # EQUIVALENCE

@@ -25,6 +25,9 @@ PAIR_GAP = 13.5
 NORTH_STRIP = 2.16
 ROWS_HALO_X = 1.08
 ROWS_HALO_Y = 0.54
+# Stacked banks stand one M4 period apart, since a pin on the lower edge of a bank is too near the
+# obstruction of the bank below to be reached. No row fits between them.
+STACK_GAP = 2.16
 
 # TOP PLAN
 CHANNEL = 4.32
@@ -64,7 +67,7 @@ def slice_bus_ports():
 def slice_plan(cell_area):
     ram = RAM_128X64
     macro_area = 16 * ram["width"] * ram["height"] + RAM_256X32["width"] * RAM_256X32["height"]
-    column_height = 6 * ram["height"]
+    column_height = 6 * ram["height"] + 5 * STACK_GAP
     least_width = 2 * ram["width"] + 2 * HALO + 2 * (2 * ram["width"] + PAIR_GAP)
     least_height = column_height + NORTH_STRIP
     # The slice is kept about square, so the top's two rows of four make a die of about 2:1.
@@ -85,7 +88,7 @@ def slice_plan(cell_area):
         slot = 5
         for pair in pairs:
             for bank in ("a", "b"):
-                macros.append({"role": f"pair{pair}_{bank}", "x": x, "y": round(slot * ram["height"], 3),
+                macros.append({"role": f"pair{pair}_{bank}", "x": x, "y": round(slot * (ram["height"] + STACK_GAP), 3),
                                "orient": orient, **ram})
                 slot -= 1
     # Pairs 6 and 7 along the south edge, each pair facing across its select gap.
@@ -138,7 +141,7 @@ def slice_plan(cell_area):
         "utilization": round((macro_area + cell_area) / (core_width * core_height), 4),
         "halo_um": HALO,
         "pair_gap_um": PAIR_GAP,
-        "rows_halo": [ROWS_HALO_X, ROWS_HALO_Y],
+        "rows_halo": [ROWS_HALO_X, STACK_GAP / 2],
         "routing_layers": ["M2", "M6"],
         "supply_pin_layer": "M6",
         "macros": macros,

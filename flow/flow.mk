@@ -2,6 +2,8 @@ MCF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(MCF_ROOT)/build/flow
 PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(MCF_ROOT)/flow/flow.mk
 
 include $(MCF_ROOT)/tools/flow.mk
 
@@ -13,134 +15,206 @@ TOP_RTL ?= $(RTL_SOURCES)
 SLICE_BUILD := $(FLOW_BUILD)/mcf_slice
 TOP_BUILD := $(FLOW_BUILD)/mcf
 SLICE_VIEWS := $(SLICE_BUILD)/abstract
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/mcf_slice.lef $(SLICE_VIEWS)/mcf_slice_ss.lib $(SLICE_VIEWS)/mcf_slice_tt.lib \
+                    $(SLICE_VIEWS)/mcf_slice_ff.lib
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
-# $(call stale,FILE,INPUTS) removes FILE when an input is newer, so the stock flow redoes that stage.
-define stale
-	@for input in $(2); do \
-	  if [ -e $(1) ] && [ $$input -nt $(1) ]; then echo "flow: $$input changed, redoing $(notdir $(1))"; rm -f $(1); break; fi; \
-	done
+# STAGES
+# A stage runs again only when the content of what it reads has changed: its stamp holds a digest
+# of its input files, of its own sections of the level's config.mk and of the stamp of the stage
+# before it. Dates don't count, so a fresh checkout over a kept build/ redoes nothing.
+STAMP = $(PYTHON) $(MCF_ROOT)/flow/stamp.py
+
+# $(call stage,LEVEL,NAME,STAGE,AFTER,CHAIN,INPUTS,SECTIONS,OUTPUTS,SETTINGS) gives NAME-STAGE, which
+# runs do-NAME-STAGE when its digest changed; SETTINGS are words that the tools get on their command line. The stamp is written on a line of its own after the step,
+# so make -n never marks a stage done.
+define stage
+.PHONY: $(2)-$(3) run-$(2)-$(3) do-$(2)-$(3)
+$(2)-$(3): $(addprefix $(2)-,$(4))
+	@if $$(STAMP) check $(FLOW_BUILD)/$(1)/stamps/$(3) --files $(if $(5),$(FLOW_BUILD)/$(1)/stamps/$(5)) $(6) \
+	    --sections $(if $(strip $(7)),$(MCF_ROOT)/flow/$(1)/config.mk:$(strip $(7))) --outputs $(8) \
+	    $(if $(strip $(9)),"--text=$(strip $(9))"); then \
+	  echo "flow: $(1) $(3) unchanged"; \
+	else \
+	  $$(FLOW_MAKE) run-$(2)-$(3); \
+	fi
+
+run-$(2)-$(3):
+	@echo "flow: $(1) $(3) runs"
+	@date +%s > $(FLOW_BUILD)/$(1)/stamps/$(3).start
+	$$(FLOW_MAKE) do-$(2)-$(3)
+	@$$(STAMP) commit $(FLOW_BUILD)/$(1)/stamps/$(3)
+	@elapsed=$$$$(( $$$$(date +%s) - $$$$(cat $(FLOW_BUILD)/$(1)/stamps/$(3).start) )); \
+	  echo "$(3) $$$$elapsed s" >> $(FLOW_BUILD)/$(1)/stage_times.log; echo "flow: $(1) $(3) took $$$$elapsed s"
 endef
 
-# $(call orfs,LEVEL,TARGET) runs the stock flow for a level in its build folder.
+# $(call orfs,LEVEL,STAGE,TARGETS) runs steps of the stock flow for a level in its build folder.
 define orfs
 	cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(MCF_ROOT)/flow/$(1)/config.mk WORK_HOME=. NUM_CORES=8 \
+	  DESIGN_CONFIG=$(MCF_ROOT)/flow/$(1)/config.mk WORK_HOME=. NUM_CORES=$(NUM_CORES) \
 	  MCF_ROOT=$(MCF_ROOT) MCF_FLOORPLAN=$(FLOW_BUILD)/$(1)/floorplan MCF_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v \
-	  MCF_SLICE_VIEWS=$(SLICE_VIEWS) \
+	  MCF_SLICE_VIEWS=$(SLICE_VIEWS) MCF_SLICE_GDS=$(slice_RESULTS)/6_final.gds \
+	  FIGURES_DIR=$(FLOW_BUILD)/$(1)/figures FIGURES_STAGE=$(2) MCF_REPORTS=$(FLOW_BUILD)/$(1)/final \
 	  $(call orfs_tools,$(FLOW_BUILD)/$(1)/synth/$(1).v) \
-	  -o results/asap7/$(1)/base/1_2_yosys.v \
-	  -o results/asap7/$(1)/base/1_2_yosys.sdc \
-	  $(2)
+	  $(3)
 endef
 
-# $(call level,LEVEL,NAME,PDN) gives a level its floorplan, placement and report targets: NAME-floorplan,
-# NAME-place and NAME-reports. Each restarts the stock flow at the first stage whose own inputs changed.
+# $(call level,LEVEL,NAME) gives a level the stages from the floorplan to the GDS.
 define level
-$(1)_BUILD := $(FLOW_BUILD)/$(1)
 $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-$(1)_FLOORPLAN := $(FLOW_BUILD)/$(1)/floorplan
+$(2)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_PLAN := $(addprefix $(FLOW_BUILD)/$(1)/floorplan/,floorplan.mk macros.tcl pins.tcl)
 
-.PHONY: $(2)-floorplan $(2)-place $(2)-reports
+$(call stage,$(1),$(2),floorplan,synth plan,synth,$$($(1)_PLAN) $(MCF_ROOT)/constraints/$(1).sdc \
+  $(MCF_ROOT)/flow/scan_swap.tcl $(MCF_ROOT)/flow/$($(1)_PDN) $(MCF_ROOT)/flow/wire_rc.tcl $(MCF_ROOT)/flow/route_layers.tcl \
+  $$($(1)_BLOCK_VIEWS),\
+  DESIGN$(comma)LIBRARIES$(comma)FLOORPLAN,$$($(1)_RESULTS)/2_floorplan.odb)
+$(call stage,$(1),$(2),place,floorplan,floorplan,$(MCF_ROOT)/flow/scan_stitch.tcl $(MCF_ROOT)/flow/figures.tcl \
+  $(MCF_ROOT)/flow/place_report.tcl $(place_hook),PLACEMENT,$$($(1)_RESULTS)/3_place.odb)
+$(call stage,$(1),$(2),cts,place,place,$(MCF_ROOT)/flow/cts_detach.tcl $(MCF_ROOT)/flow/cts_repair.tcl \
+  $(MCF_ROOT)/flow/scan_reorder.tcl,CLOCK_TREE,$$($(1)_RESULTS)/4_cts.odb,$(tree_args))
+$(call stage,$(1),$(2),grt,cts,cts,$(route_hook),ROUTING,$$($(1)_RESULTS)/5_1_grt.odb)
+$(call stage,$(1),$(2),droute,grt,grt,,ROUTING,$$($(1)_RESULTS)/5_3_fillcell.odb)
+$(call stage,$(1),$(2),eco,droute,droute,$(MCF_ROOT)/flow/eco.tcl,ECO,$$($(1)_RESULTS)/5_route.odb)
+$(call stage,$(1),$(2),final,eco,eco,$(MCF_ROOT)/flow/routed_report.tcl $(MCF_ROOT)/flow/macro_table.py,FINISHING,\
+  $$($(1)_RESULTS)/6_final.def)
+$(call stage,$(1),$(2),gds,final,final,$$($(1)_BLOCK_GDS),,$$($(1)_RESULTS)/6_final.gds)
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_BUILD)/synth/$(1).v
-	mkdir -p $$(@D)
-	cp $$< $$@
-	cp $(MCF_ROOT)/constraints/$(1).sdc $$(@D)/1_2_yosys.sdc
-	rm -f $$(@D)/1_synth.odb
+.PHONY: $(2)-route
+$(2)-route: $(2)-eco
 
-$(2)-floorplan: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_FLOORPLAN)/floorplan.json
-	$$(call stale,$$($(1)_RESULTS)/2_1_floorplan.odb,$(MCF_ROOT)/flow/$(1)/config.mk $$($(1)_FLOORPLAN)/floorplan.mk \
-	  $$($(1)_FLOORPLAN)/pins.tcl $(MCF_ROOT)/flow/scan_swap.tcl $(MCF_ROOT)/constraints/$(1).sdc)
-	$$(call stale,$$($(1)_RESULTS)/2_2_floorplan_macro.odb,$$($(1)_FLOORPLAN)/macros.tcl)
-	$$(call stale,$$($(1)_RESULTS)/2_4_floorplan_pdn.odb,$(MCF_ROOT)/flow/$(3))
-	$$(call orfs,$(1),floorplan)
+do-$(2)-floorplan:
+	mkdir -p $$($(1)_RESULTS)
+	cp $(FLOW_BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
+	cp $(MCF_ROOT)/constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs,$(1),floorplan,do-1_synth do-floorplan)
 
-$(2)-place: $(2)-floorplan
-	$$(call stale,$$($(1)_RESULTS)/3_3_place_gp.odb,$(MCF_ROOT)/flow/scan_stitch.tcl)
-	$$(call orfs,$(1),place)
-	$$(MAKE) --no-print-directory -f $(MCF_ROOT)/flow/flow.mk $(2)-reports
+do-$(2)-place:
+	$$(call orfs,$(1),place,do-place)
+	mkdir -p $(FLOW_BUILD)/$(1)/place
+	cd $(FLOW_BUILD)/$(1)/place && MCF_ROOT=$(MCF_ROOT) DESIGN=$(1) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BLOCK_LIBS="$$($(1)_BLOCK_LIBS_SS)" $$(pnr_run) -threads $(NUM_CORES) $(MCF_ROOT)/flow/place_report.tcl \
+	  > place_report.log 2>&1 || (tail -20 place_report.log; false)
+	$(PYTHON) $(MCF_ROOT)/scripts/check_layout.py $(1) --plan $(FLOW_BUILD)/$(1)/floorplan/floorplan.json \
+	  --def $(FLOW_BUILD)/$(1)/place/$(1).def > $(FLOW_BUILD)/$(1)/place/check_layout.log \
+	  || (grep -v "^pass" $(FLOW_BUILD)/$(1)/place/check_layout.log; false)
+	tail -1 $(FLOW_BUILD)/$(1)/place/check_layout.log
 
-$(2)-reports: $$($(1)_BUILD)/place/$(1).def
+do-$(2)-cts:
+	$$(call orfs,$(1),cts,do-cts)
 
-$$($(1)_BUILD)/place/$(1).def: $$($(1)_RESULTS)/3_place.odb $(MCF_ROOT)/flow/place_report.tcl
-	mkdir -p $$(@D)
-	cd $$(@D) && MCF_ROOT=$(MCF_ROOT) DESIGN=$(1) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  BLOCK_LIBS="$$(BLOCK_LIBS)" $$(pnr_run) -threads 8 $(MCF_ROOT)/flow/place_report.tcl > place_report.log 2>&1 \
-	  || (tail -20 place_report.log; false)
-	$(PYTHON) $(MCF_ROOT)/scripts/check_layout.py $(1) --plan $$($(1)_FLOORPLAN)/floorplan.json --def $$@ \
-	  > $$(@D)/check_layout.log || (grep -v "^pass" $$(@D)/check_layout.log; false)
-	tail -1 $$(@D)/check_layout.log
+do-$(2)-grt:
+	$$(call orfs,$(1),grt,do-5_1_grt)
+	grep -h "GRT-9010\|GRT-9011\|GRT-0018" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/5_1_grt.log | tail -3 \
+	  | tee -a $(FLOW_BUILD)/$(1)/figures/grt.txt
+
+do-$(2)-droute:
+	$$(call orfs,$(1),droute,do-5_2_route do-5_3_fillcell)
+
+do-$(2)-eco:
+	$$(call orfs,$(1),eco,run RUN_SCRIPT=$(MCF_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) > /dev/null \
+	  || (tail -30 $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/5_4_eco.log; false)
+	grep "^eco:" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/5_4_eco.log
+
+do-$(2)-final:
+	$$(call orfs,$(1),final,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$$(call orfs,$(1),final,run RUN_SCRIPT=$(MCF_ROOT)/flow/routed_report.tcl RUN_LOG_NAME_STEM=6_routed_report) \
+	  > /dev/null || (tail -30 $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/6_routed_report.log; false)
+	$(PYTHON) $(MCF_ROOT)/flow/macro_table.py $$($(1)_RESULTS)/6_final.def > $(FLOW_BUILD)/$(1)/macros.csv
+	cat $(FLOW_BUILD)/$(1)/figures/final.txt
+
+do-$(2)-gds:
+	$$(call orfs,$(1),gds,do-gds)
 endef
+comma := ,
 
 # SLICE
-.PHONY: slice-synth slice-abstract
-slice-synth: $(SLICE_BUILD)/synth/mcf_slice.v
+.PHONY: slice-plan
+mcf_slice_PDN := pdn_slice.tcl
 
-$(SLICE_BUILD)/synth/mcf_slice.v: $(SLICE_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc
-	$(call synthesize,mcf_slice,$(MCF_ROOT)/constraints/mcf_slice.sdc,$(SLICE_RTL))
+$(eval $(call stage,mcf_slice,slice,synth,,,$(SLICE_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc,,\
+  $(SLICE_BUILD)/synth/mcf_slice.v))
 
-$(SLICE_BUILD)/floorplan/floorplan.json: $(SLICE_BUILD)/synth/mcf_slice.v $(MCF_ROOT)/flow/floorplan.py
-	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf_slice --cells $(SLICE_BUILD)/synth/cells.rpt --out $(@D)
+do-slice-synth:
+	mkdir -p $(SLICE_BUILD)/synth
+	$(call synthesize,mcf_slice,$(MCF_ROOT)/constraints/mcf_slice.sdc,$(SLICE_RTL),$(SLICE_BUILD)/synth)
 
-$(eval $(call level,mcf_slice,slice,pdn_slice.tcl))
+# The plan writes only the files whose content changes, and the floorplan stage compares those.
+slice-plan: slice-synth
+	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf_slice --cells $(SLICE_BUILD)/synth/cells.rpt --out $(SLICE_BUILD)/floorplan
 
-# Views are written one corner a session, since with several corners loaded every view gets the slow clock-to-output.
-slice-abstract: $(SLICE_VIEWS)/mcf_slice.lef
+$(eval $(call level,mcf_slice,slice))
 
-$(SLICE_VIEWS)/mcf_slice.lef: $(mcf_slice_RESULTS)/3_place.odb $(MCF_ROOT)/flow/abstract.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc
-	mkdir -p $(@D)
-	for corner in ff tt ss; do \
-	  cd $(@D) && VIEW_CORNER=$$corner MCF_ROOT=$(MCF_ROOT) RESULTS=$(mcf_slice_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Views are written one corner a session, since with several corners loaded every view gets the slow
+# clock-to-output. They come from the routed layout and its extracted parasitics.
+$(eval $(call stage,mcf_slice,slice,views,final,final,$(MCF_ROOT)/flow/abstract.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc,,\
+  $(SLICE_VIEW_FILES)))
+
+do-slice-views:
+	mkdir -p $(SLICE_VIEWS)
+	for corner in ss tt ff; do \
+	  cd $(SLICE_VIEWS) && VIEW_CORNER=$$corner MCF_ROOT=$(MCF_ROOT) RESULTS=$(mcf_slice_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(pnr_run) $(MCF_ROOT)/flow/abstract.tcl > abstract_$$corner.log 2>&1 || (tail -20 abstract_$$corner.log; exit 1); \
 	done
+	grep -h "^view" $(SLICE_VIEWS)/abstract_*.log
 
 .PHONY: slice-equivalence
-slice-equivalence: $(mcf_slice_RESULTS)/3_place.odb
+slice-equivalence: slice-place
 	$(call equivalence,mcf_slice,$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,clk)
 
 # TOP
-.PHONY: top-synth
-top-synth: $(TOP_BUILD)/synth/mcf.v
+.PHONY: top-plan
+mcf_PDN := pdn_top.tcl
+mcf_BLOCK_VIEWS := $(SLICE_VIEW_FILES)
+mcf_BLOCK_LIBS_SS := $(SLICE_VIEWS)/mcf_slice_ss.lib
+mcf_BLOCK_LIBS_FF := $(SLICE_VIEWS)/mcf_slice_ff.lib
+mcf_BLOCK_LEFS := $(SLICE_VIEWS)/mcf_slice.lef
+mcf_BLOCK_GDS := $(SLICE_BUILD)/results/asap7/mcf_slice/base/6_final.gds
 
-$(TOP_BUILD)/synth/mcf.v $(TOP_BUILD)/place/mcf.def: export BLOCKS = mcf_slice
-$(TOP_BUILD)/synth/mcf.v $(TOP_BUILD)/place/mcf.def: export BLOCK_LIBS = $(SLICE_VIEWS)/mcf_slice_ss.lib
-$(TOP_BUILD)/synth/mcf.v $(TOP_BUILD)/place/mcf.def: export BLOCK_LEFS = $(SLICE_VIEWS)/mcf_slice.lef
-$(TOP_BUILD)/synth/mcf.v: $(TOP_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf.sdc $(SLICE_VIEWS)/mcf_slice.lef
-	$(call synthesize,mcf,$(MCF_ROOT)/constraints/mcf.sdc,$(TOP_RTL))
+$(eval $(call stage,mcf,top,synth,,,$(TOP_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf.sdc \
+  $(mcf_BLOCK_LEFS) $(mcf_BLOCK_LIBS_SS),,$(TOP_BUILD)/synth/mcf.v))
+top-synth: slice-views
 
-$(TOP_BUILD)/floorplan/floorplan.json: $(SLICE_VIEWS)/mcf_slice.lef $(MCF_ROOT)/flow/floorplan.py
-	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf --slice-lef $< --out $(@D)
+do-top-synth: export BLOCKS = mcf_slice
+do-top-synth: export BLOCK_LIBS = $(mcf_BLOCK_LIBS_SS)
+do-top-synth: export BLOCK_LEFS = $(mcf_BLOCK_LEFS)
+do-top-synth:
+	mkdir -p $(TOP_BUILD)/synth
+	$(call synthesize,mcf,$(MCF_ROOT)/constraints/mcf.sdc,$(TOP_RTL),$(TOP_BUILD)/synth)
 
-$(eval $(call level,mcf,top,pdn_top.tcl))
+top-plan: slice-views
+	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf --slice-lef $(SLICE_VIEWS)/mcf_slice.lef --out $(TOP_BUILD)/floorplan
 
-top-floorplan: $(SLICE_VIEWS)/mcf_slice.lef
+$(eval $(call level,mcf,top))
+top-gds: slice-gds
 
 # The slices are compared at their pins, and the two clocks' crossings are left to the constraints.
 .PHONY: top-equivalence
-top-equivalence: $(mcf_RESULTS)/3_place.odb
+top-equivalence: top-place
 	$(call equivalence,mcf,$(SLICE_VIEWS)/mcf_slice_ss.lib,clk$(comma) reg_clk,"control_rule: off")
 
 # Feed points of the supplies at the bumps, for the power settings of sign-off.
-top-reports: $(TOP_BUILD)/place/power_sources.toml
-
-$(TOP_BUILD)/place/power_sources.toml: $(mcf_RESULTS)/2_floorplan.odb $(MCF_ROOT)/flow/power_sources.tcl
-	mkdir -p $(@D)
-	RESULTS=$(mcf_RESULTS) BUMPS=$(TOP_BUILD)/floorplan/bumps.tcl SOURCES=$@ $(pnr_run) $(MCF_ROOT)/flow/power_sources.tcl \
-	  > $(@D)/power_sources.log 2>&1 || (tail -20 $(@D)/power_sources.log; false)
+.PHONY: top-sources
+top-sources: top-floorplan
+	RESULTS=$(mcf_RESULTS) BUMPS=$(TOP_BUILD)/floorplan/bumps.tcl SOURCES=$(TOP_BUILD)/place/power_sources.toml \
+	  $(pnr_run) $(MCF_ROOT)/flow/power_sources.tcl > $(TOP_BUILD)/power_sources.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/power_sources.log; false)
 
 # PICTURES
 IMAGES ?= $(MCF_ROOT)/doc/images
 
+# $(call picture,DEF,IMAGE,LEFS,LOG,ROUTED) draws a layout with OpenROAD.
+define picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(1) IMAGE=$(IMAGES)/$(2) MACRO_LEFS="$(3)" \
+	  $(if $(5),ROUTED=1) openroad -exit -no_init $(MCF_ROOT)/flow/images.tcl > $(4) 2>&1 || (tail -5 $(4); false)
+endef
+
 .PHONY: images
-images: $(IMAGES)/mcf_slice_placed.png $(IMAGES)/mcf_placed.png
+images: slice-final top-final
+	mkdir -p $(IMAGES)
+	$(call picture,$(SLICE_BUILD)/place/mcf_slice.def,mcf_slice_placed.png,$(SRAM_LEFS),$(SLICE_BUILD)/place/images.log)
+	$(call picture,$(TOP_BUILD)/place/mcf.def,mcf_placed.png,$(SLICE_VIEWS)/mcf_slice.lef,$(TOP_BUILD)/place/images.log)
+	$(call picture,$(mcf_slice_RESULTS)/6_final.def,mcf_slice_routed.png,$(SRAM_LEFS),$(SLICE_BUILD)/images.log,routed)
+	$(call picture,$(mcf_RESULTS)/6_final.def,mcf_routed.png,$(SLICE_VIEWS)/mcf_slice.lef,$(TOP_BUILD)/images.log,routed)
 
-$(IMAGES)/mcf_slice_placed.png: $(SLICE_BUILD)/place/mcf_slice.def $(MCF_ROOT)/flow/images.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ \
-	  MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef" \
-	  openroad -exit -no_init $(MCF_ROOT)/flow/images.tcl > $(SLICE_BUILD)/place/images.log 2>&1
-
-$(IMAGES)/mcf_placed.png: $(TOP_BUILD)/place/mcf.def $(MCF_ROOT)/flow/images.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ MACRO_LEFS="$(SLICE_VIEWS)/mcf_slice.lef" \
-	  openroad -exit -no_init $(MCF_ROOT)/flow/images.tcl > $(TOP_BUILD)/place/images.log 2>&1
+include $(MCF_ROOT)/flow/signoff.mk

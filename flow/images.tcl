@@ -10,12 +10,19 @@ foreach lef $::env(MACRO_LEFS) {
 read_def $::env(DEF)
 
 # DISPLAY
-# Rails, straps and wires would hide the placement, so only macros and the cell density are drawn.
-set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend options -display_option [list Layers/$layer false]
+# Supply straps would hide everything else, so they stay off. A placement is drawn as cell density
+# and a routed layout as its wires on M5 and above, which show the buses and the clock tree.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(ROUTED)]} {
+  foreach layer {M1 M2 M3 M4} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {Misc/Instances/Names false}
+} else {
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {{Heat Maps/Placement Density} true} -display_option {Misc/Instances/Names true}
 }
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
-lappend options -display_option {{Heat Maps/Placement Density} true}
-lappend options -display_option {Misc/Instances/Names true} -display_option {{Misc/Scale bar} true}
+lappend options -display_option {{Misc/Scale bar} true}
 save_image -width 640 {*}$options $::env(IMAGE)

@@ -12,7 +12,9 @@ export ADDITIONAL_LEFS = $(MCF_SLICE_VIEWS)/mcf_slice.lef
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MCF_SLICE_VIEWS)/mcf_slice_ss.lib
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MCF_SLICE_VIEWS)/mcf_slice_ff.lib
 export ADDITIONAL_LIBS = $(MCF_SLICE_VIEWS)/mcf_slice_ss.lib
+export ADDITIONAL_GDS = $(MCF_SLICE_GDS)
 export CORNERS = ss ff
+export LAYER_PARASITICS_FILE = $(MCF_ROOT)/flow/wire_rc.tcl
 
 # FLOORPLAN
 include $(MCF_FLOORPLAN)/floorplan.mk
@@ -24,9 +26,25 @@ export PDN_TCL = $(MCF_ROOT)/flow/pdn_top.tcl
 export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The floorplan step sets the global router up, and the database keeps it.
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(MCF_ROOT)/flow/route_layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_MAP = clk:32 reg_clk:33
+export POST_DETAIL_PLACE_TCL = $(MCF_ROOT)/flow/figures.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The slices' clock pins are sinks of the tree, which counts each slice's own latency from its view.
+# Repair waits for the hook, which reads the SDC again so the port budgets count from the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCF_ROOT)/flow/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(MCF_ROOT)/flow/figures.tcl

@@ -13,6 +13,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM
 export CORNERS = ss ff
 export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(MCF_ROOT)/flow/wire_rc.tcl
 
 # FLOORPLAN
 include $(MCF_FLOORPLAN)/floorplan.mk
@@ -24,9 +25,28 @@ export PDN_TCL = $(MCF_ROOT)/flow/pdn_slice.tcl
 export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# The floorplan step sets the global router up, and the database keeps it.
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(MCF_ROOT)/flow/route_layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.15
 
 # PLACEMENT
 export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAIN_MAP = clk:0 clk:1 clk:2 clk:3
+export POST_DETAIL_PLACE_TCL = $(MCF_ROOT)/flow/figures.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The SRAM clock pins leave the tree while it is built and join the register tree after it.
+export MACRO_CLOCK_PINS = fakeram7_*/clk
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL = $(MCF_ROOT)/flow/cts_detach.tcl
+# Repair waits for the hook, which reads the SDC again so the port budgets count from the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCF_ROOT)/flow/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(MCF_ROOT)/flow/figures.tcl

@@ -1,0 +1,31 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT = $(MCF_ROOT)/build/signoff
+
+# SIGN-OFF
+# Every level is built to its GDS first, the ECO stage included, and only the stages whose inputs
+# changed run again. A failed check does not stop those after it, but fails the target. The runs sit
+# on lines of their own, without $(MAKE), so make -n only prints them.
+.PHONY: layouts signoff signoff-work-slice signoff-work-top
+
+layouts: slice-gds slice-views top-gds
+
+signoff: layouts
+	mkdir -p $(SIGNOFF_OUT)
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/mcf_slice; \
+	  echo $$? > $(SIGNOFF_OUT)/status_mcf_slice
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) --out build/signoff/mcf; \
+	  echo $$? > $(SIGNOFF_OUT)/status_mcf
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks
+	@cat $(SIGNOFF_OUT)/status_mcf_slice $(SIGNOFF_OUT)/status_mcf $(SIGNOFF_OUT)/status_own_checks \
+	  | grep -qvx 0 && { echo "signoff: a level or an own check failed"; exit 1; } || echo "signoff: all passed"
+
+# The checks of a routed layout that matter between runs, without function and decks.
+WORK_CHECKS = slack,electrical,clocks,placement,routing,macros,grid
+
+signoff-work-slice: slice-gds
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml --only $(WORK_CHECKS) --out build/signoff/work-slice \
+	  -j $(SIGNOFF_JOBS)
+
+signoff-work-top: top-gds
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml --only $(WORK_CHECKS) --out build/signoff/work-top -j $(SIGNOFF_JOBS)

@@ -2,11 +2,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
--include flow/flow.mk
-
-.PHONY: all model-test cases bench bench-slice mutants early ci signoff clean
+.PHONY: all model-test cases bench bench-slice function ci ci-slice-place ci-layout-check ci-slice-equiv \
+        ci-slice-early ci-top-early ci-dft ci-selftest ci-placed-selftest clean
 
 all: ci
+
+include flow/flow.mk
+include scripts/checks.mk
+include tools/dftsim.mk
 
 # MODEL AND VECTORS
 model-test:
@@ -22,12 +25,44 @@ bench:
 bench-slice:
 	$(SIGNOFF) run signoff/mcf_slice.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_slice
 
-mutants:
-	$(SIGNOFF) run signoff/mcf.toml --only mutants -j $(JOBS) --out build/signoff/mutants-mcf
+function:
+	$(SIGNOFF) run signoff/mcf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function-mcf
 
 # CONTINUOUS INTEGRATION
+# The slice runs through placement, with its legality, macros and supplies checked, its netlist
+# proved equal to the RTL and its constraints judged early; the top is judged on its netlist.
 ci:
 	$(PYTHON) scripts/ci.py
+
+ci-slice-place: slice-place
+	DESIGN=mcf_slice RESULTS=$(mcf_slice_RESULTS) $(pnr_run) scripts/placed_checks.tcl
+
+ci-layout-check: slice-place
+	$(PYTHON) scripts/check_layout.py mcf_slice --plan $(SLICE_BUILD)/floorplan/floorplan.json \
+	  --def $(SLICE_BUILD)/place/mcf_slice.def
+
+ci-slice-equiv: slice-equivalence
+
+ci-slice-early: slice-place
+	$(SIGNOFF) run signoff/mcf_slice.toml --early $(SLICE_BUILD)/place/mcf_slice.def -j $(JOBS) \
+	  --out build/signoff/early-mcf_slice
+
+ci-top-early: top-place
+	$(SIGNOFF) run signoff/mcf.toml --early $(TOP_BUILD)/place/mcf.def -j $(JOBS) --out build/signoff/early-mcf
+
+ci-dft: reset-x-rtl scan-shift-slice
+
+# The placed checks must fail on a layout with a macro moved out of the core and a supply pin cut.
+ci-placed-selftest: slice-place
+	rm -rf build/selftest/placed && mkdir -p build/selftest/placed
+	DESIGN=mcf_slice RESULTS=$(mcf_slice_RESULTS) BAD=build/selftest/placed \
+	  $(pnr_run) tests/cases/checks/placed_macro_outside/damage.tcl > build/selftest/placed/damage.log 2>&1
+	if DESIGN=mcf_slice RESULTS=build/selftest/placed $(pnr_run) scripts/placed_checks.tcl \
+	  > build/selftest/placed/check.log 2>&1; then echo "placed checks passed a damaged layout"; false; \
+	else grep -q "lies outside the core" build/selftest/placed/check.log && grep -q "not on a supply net" \
+	  build/selftest/placed/check.log && echo "placed checks fail on the damaged layout, as they must"; fi
+
+ci-selftest: check-selftest dftsim-selftest ci-placed-selftest
 
 clean:
 	rm -rf build/*

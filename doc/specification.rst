@@ -499,12 +499,20 @@ No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` rises, ``in_ready`` stays low until the wake-up below has run, and
 the first beat accepted is the first ``in_valid`` beat after that.
 
-A register access that reaches the core side while the core is in reset, or
-that is under way when ``rst_n`` is asserted, is kept by the core side of the
-handshake (reset only by the register reset) and issued again once the core
-reset has ended. A read then returns the value after the reset; a write takes
-effect after the reset. The outcome does not depend on the phase of the reset
-within the access (DR7, second review case 2).
+The core side of the register handshake is reset only by the register reset,
+and it keeps every access until the register side has seen its acknowledge.
+
+- An access that reaches the core side while the core is in reset waits, and is
+  carried out once the core reset has ended.
+- A write under way when ``rst_n`` is asserted is applied again after the
+  reset, so it always takes effect, exactly once as seen by software.
+- A read under way when ``rst_n`` is asserted returns the value that the core
+  side read: the value from before the reset if it had already been read, and
+  otherwise the value after the reset. A slice read lost to the reset is issued
+  again.
+
+``reg_ack`` therefore rises exactly once for every request, whatever the phase
+of the core reset within the access (DR7, second review case 2).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -635,3 +643,110 @@ The tile-store read path at SS is 1,000 ps, less 30 ps of uncertainty and
 rest, which leaves about 600 ps for the side select and its wire. Each pair's
 two macros are placed together with the select and the data register at their
 pins.
+
+Size and lanes
+--------------
+
+The plan estimated 26,000 cells for a slice and 12,000 for the top. The first
+synthesis at 12 lanes gave 52,211 slice cells (11,588 registers, 7,595 um2)
+and 54,896 placed cells without taps and fill. The resampler alone is about
+36,000 cells, most of it the realign windows (a six-word window on each of the
+eight banks), the five interpolators and the wall filter's wide adders. We
+therefore set LANES to 11, the fewest lanes that keep one sample every two
+cycles and so the count nearest 26,000: 51,886 synthesized and 54,624 placed
+cells. The planned slice size is corrected to 52,000 cells, which the sign-off
+size bar (1.5 times the locked 52,000) holds, and the outlines below follow
+from it. Runs and counts are in the run records.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The core is sized for 53% starting utilization with the macros counted:
+16 x 361.152 um2 + 351.12 um2 = 6,130 um2 of macros plus 7,595 um2 of
+synthesized cells, over 0.53, is 25,900 um2. We keep the slice about square,
+so that two rows of four make a top of about 2:1, and round the outline up in
+steps of 4.32 um (two row heights) so that small netlist changes leave it
+alone. A column of six 128x64 macros is 129.6 um tall, which is below the
+resulting height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 168.48 x 164.16 um
+   * - core
+     - 164.16 x 159.84 um, 2.16 um inside the die
+   * - starting utilization
+     - 52.3% (macros counted)
+   * - bank pairs 0 to 2
+     - west column at x = 2.16, mirrored (MY), pins facing east
+   * - bank pairs 3 to 5
+     - east column at x = 149.58, R0, pins facing west
+   * - bank pairs 6 and 7
+     - south edge, macro A mirrored (MY) and macro B R0, facing each other across
+       a 13.5 um gap for the side select
+   * - displacement store
+     - (80.03, 118.80), R0, near the peak finder and the ``disp_`` pins
+   * - halos
+     - 5 um soft blockage on every macro pin edge for hold buffers, rows kept
+       1.08 um (x) and 0.54 um (y) off every macro
+   * - pins
+     - all on the north edge on M5 at a 0.24 um pitch, inputs west of the clock
+       pin, outputs east of it; ``clk`` at x = 84.25 um on every slice
+   * - routing layers
+     - M1 to M6 for signals, supply pins on M6
+
+Macros are never rotated, only mirrored, because all their pins are on one
+21.6 um edge. The two columns of six macros are flush with the south edge, and
+the ingest and correlation array are placed near the north (pin) edge, with
+the resampler and the wall filter in the centre between the columns.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 691.2 x 356.4 um (1.94:1)
+   * - south row
+     - slices 0 to 3, R0, at x = 2.16, 174.96, 347.76 and 520.56 um, y = 2.16 um,
+       pins facing north
+   * - north row
+     - slices 7 to 4, mirrored (MX), at the same x, y = 190.08 um, pins facing
+       south
+   * - spine
+     - y = 166.32 to 190.08 um (23.76 um), all top logic; distributor at the
+       west end, merge at the east end, median and registers near the middle
+   * - channels
+     - 4.32 um between slices in a row (limit 12 um), hard placement blockage,
+       no logic
+   * - pins
+     - ``in_*`` on the west edge and ``out_*`` on the east edge, on M4 within the
+       spine; register port, clocks, resets and scan on the south edge on M7
+   * - routing layers
+     - M1 to M7 for signals, M8 and M9 for power only
+
+Strip neighbours are always adjacent: slice s sits beside s-1 and s+1 in its
+row, and slices 3 and 4 face each other across the spine at the east end, as
+do slices 0 and 7 at the west end. A column is 172.8 um wide, so the broadcast
+and merge pipelines have one register stage every 172.8 um.
+
+Power grid
+~~~~~~~~~~
+
+Slices carry the M1/M2 standard-cell rails, M5 straps (0.12 um at a 5.4 um
+pitch) and M6 straps (0.288 um at a 5.4 um pitch) over cells and macros. The
+M6 straps are the slice's supply pins. The top adds M7 straps (0.544 um at a
+10.8 um pitch) and an M8/M9 mesh (1.6 um at an 8 um pitch). Each rail has
+bumps on a 40 um grid, the VDD and VSS arrays offset by 20 um both ways, with
+16 um pads. The grid is fed at points on the M9 straps under each pad (918 on
+VDD and 816 on VSS). The drop limit of 3% per rail is shared out as 2.5% for
+the top grid and 0.5% inside a slice, with 2 mW for each active 128x64 macro.

@@ -8,15 +8,17 @@ LOG_DIR = os.path.join("build", "ci")
 
 STEPS = [
     ("model", ["make", "model-test"]),
-    ("function-mcf", ["signoff", "run", "signoff/mcf.toml", "--only", "lock,design,bench",
-                      "-j", "8", "--out", "build/ci/function-mcf"]),
+    ("function-mcf", ["signoff", "run", "signoff/mcf.toml", "--only", "lock,design,bench,coverage,mutants",
+                      "-j", "12", "--out", "build/ci/function-mcf"]),
     ("function-mcf_slice", ["signoff", "run", "signoff/mcf_slice.toml", "--only", "lock,design,bench",
-                            "-j", "8", "--out", "build/ci/function-mcf_slice"]),
+                            "-j", "12", "--out", "build/ci/function-mcf_slice"]),
     ("place-mcf_slice", ["make", "ci-slice-place"]),
-    ("layout-check", ["make", "ci-layout-check"]),
+    ("layout-check-mcf_slice", ["make", "ci-layout-check"]),
     ("equivalence-mcf_slice", ["make", "ci-slice-equiv"]),
     ("early-mcf_slice", ["make", "ci-slice-early"]),
     ("early-mcf", ["make", "ci-top-early"]),
+    ("reset-and-scan", ["make", "ci-dft"]),
+    ("check-selftests", ["make", "ci-selftest"]),
 ]
 
 

@@ -1,11 +1,20 @@
 include = "signoff/mcf_slice.limits.toml"
 design = "designs/mcf_slice.json"
 
+# The power run is the bench's workload, and '-D power_run=idle -D power_window=idle' gives the idle one.
+[vars]
+power_run = "workload"
+power_window = "steady"
 
 [files]
 synth = "build/flow/mcf_slice/synth/mcf_slice.v"
 def = "build/flow/mcf_slice/results/asap7/mcf_slice/base/6_final.def"
 gds = "build/flow/mcf_slice/results/asap7/mcf_slice/base/6_final.gds"
+
+[power]
+workload = "test=$power_run"
+from_ns = "${power_window}_from_ns"
+to_ns = "${power_window}_to_ns"
 
 # Every slice input and output is registered in the slice, and a spine register sits at most one
 # column away, so each port gets 300 ps of the period at the slice edge.

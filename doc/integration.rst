@@ -179,37 +179,37 @@ the pass-2 bank mux.
      - read (ps)
      - select (ps)
    * - 0
-     - 661.7
-     - 636.9
-     - 531.9
+     - 661.1
+     - 633.5
+     - 530.9
    * - 1
-     - 646.1
-     - 639.4
-     - 635.1
+     - 638.1
+     - 637.2
+     - 632.0
    * - 2
-     - 637.9
-     - 637.3
-     - 600.6
+     - 637.5
+     - 648.5
+     - 612.5
    * - 3
-     - 691.1
-     - 649.6
-     - 521.6
+     - 690.8
+     - 647.1
+     - 520.7
    * - 4
-     - 694.9
-     - 660.8
-     - 649.6
+     - 695.6
+     - 664.1
+     - 648.7
    * - 5
-     - 686.8
-     - 650.2
-     - 526.0
+     - 683.3
+     - 653.8
+     - 527.1
    * - 6
-     - 668.0
-     - 621.9
-     - 290.0
+     - 664.6
+     - 619.6
+     - 288.1
    * - 7
-     - 662.2
-     - 612.9
-     - 285.6
+     - 661.3
+     - 616.8
+     - 284.2
 
 The SRAM Liberty is typical only, so every figure that involves a macro is an
 estimate on a 10% derated typical view.

@@ -684,7 +684,8 @@ resulting height.
    * - starting utilization
      - 52.3% (macros counted)
    * - bank pairs 0 to 2
-     - west column at x = 2.16, mirrored (MY), pins facing east
+     - west column at x = 2.16, mirrored (MY), pins facing east, banks stacked
+       2.16 um apart from y = 2.16 up
    * - bank pairs 3 to 5
      - east column at x = 149.58, R0, pins facing west
    * - bank pairs 6 and 7
@@ -694,7 +695,7 @@ resulting height.
      - (80.03, 118.80), R0, near the peak finder and the ``disp_`` pins
    * - halos
      - 5 um soft blockage on every macro pin edge for hold buffers, rows kept
-       1.08 um (x) and 0.54 um (y) off every macro
+       1.08 um off every macro
    * - pins
      - all on the north edge on M5 at a 0.24 um pitch, inputs west of the clock
        pin, outputs east of it; ``clk`` at x = 84.25 um on every slice
@@ -750,3 +751,28 @@ bumps on a 40 um grid, the VDD and VSS arrays offset by 20 um both ways, with
 16 um pads. The grid is fed at points on the M9 straps under each pad (918 on
 VDD and 816 on VSS). The drop limit of 3% per rail is shared out as 2.5% for
 the top grid and 0.5% inside a slice, with 2 mW for each active 128x64 macro.
+
+The bump pitch is set against the block's power density. On the sustained
+workload a slice draws 110 mW (80 mW of it in its SRAMs, an estimate on their
+typical view) and the top's own logic 16 mW, about 0.9 W over the 0.246 mm2
+die, or 3.6 W/mm2. At a 40 um pitch a bump of each rail serves 1,600 um2,
+about 6 mW.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge and reaches the spine centre, then the eight
+slice clock pins and the top's own root gate. Inside a slice the tree starts
+below the two root gates. The SRAM clock pins are taken off the tree while it
+is built and joined to the register tree afterwards, so they are clocked with
+the flops and not on a macro tree of their own. Tree wires are estimated and
+routed on M5 and above. The routed slice has 21 ps of skew at 223 ps of
+insertion, and the flat skew of ``clk`` over every sink of the block is held
+to 100 ps by the project's own check.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eb0b804, after the first whole sign-off runs
+asked for no further change of it. A later RTL change needs a reason from a
+report, a review or a failing test.

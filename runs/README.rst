@@ -1,0 +1,99 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS with 5% OCV and 30 ps
+of uncertainty, hold at FF with 8 ps; figures that involve an SRAM rest on its
+typical view derated by 10% and are estimates. Records of the runs are beside
+this file; ``signoff.csv`` holds the recorded sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - cells
+     - record
+   * - trial placement, 12 lanes
+     - b9f57b6
+     - ``mcf_slice``
+     - placement
+     - +55.6
+     - 0
+     - not timed
+     - 2 edges over adjusted capacity
+     - not routed
+     - 54,896
+     - r02
+   * - trial placement, 11 lanes
+     - eb0b804
+     - ``mcf_slice``
+     - placement
+     - +87.7
+     - 0
+     - -12.3 (before repair)
+     - none over 100%
+     - not routed
+     - 54,616
+     - r01, r02
+   * - trial placement
+     - b9f57b6
+     - ``mcf``
+     - placement
+     - +100.9
+     - 0
+     - not timed
+     - none over 100%
+     - not routed
+     - 16,693
+     - r02
+   * - first full pass
+     - a8b5964
+     - ``mcf_slice``
+     - GDS (clock tree +60.0, global route +61.3)
+     - +69.3
+     - 0
+     - +7.9
+     - 0.1% of the die above 100% at global route
+     - 0
+     - 57,417
+     - r04
+   * - first full pass
+     - a8b5964
+     - ``mcf``
+     - GDS
+     - +129.1
+     - 0
+     - +12.2
+     - none over 100%
+     - 0
+     - 21,351
+     - r04
+   * - whole sign-off
+     - 8078487
+     - ``mcf_slice``
+     - sign-off
+     - +50.1
+     - 0
+     - +6.2
+     - none
+     - 0
+     - 58,491 placed
+     - r05
+   * - whole sign-off
+     - aac464e
+     - ``mcf``
+     - sign-off
+     - +171.4
+     - 0
+     - +10.4
+     - none
+     - 0
+     - 19,330 placed
+     - r05

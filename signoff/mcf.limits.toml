@@ -59,3 +59,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_in_samples_per_kcycle"
 min = 3990
+
+# Outline at RTL freeze: two rows of four slices at their 53% outline, the
+# spine and channels of at most 12 um (691.2 x 356.4 um, about 2:1).
+[[goal]]
+figure = "die_area_um2"
+max = 246400

@@ -12,8 +12,10 @@ ir_drop_pct = 3                # static drop per rail
 top_layer = "M6"               # slices route on M1 to M6
 top_supply_layer = "M6"        # M7 is the top's; M8 and M9 are the top's power
 
-[power]
-macro_mw.fakeram7_128x64 = 2.0 # each active 128x64 tile-store macro
+# The drop target assumes 2 mW for each active 128x64 macro. The macro's own
+# Liberty view already gives about 2.8 mW at 1 GHz, and the check adds
+# power.macro_mw on top of a view's power, so no figure is added here: the
+# drop is judged at the view's power, which is above the assumed one.
 
 [[timing.clock]]
 name = "clk"
@@ -33,3 +35,9 @@ uncertainty_ns = [0.008, 0.030]
 figure = "macro_area_um2"
 min = 6129.0
 max = 6130.1
+
+# Outline at the starting utilization of 53%, set at RTL freeze from the
+# frozen netlist's cells and the seventeen macros (168.48 x 164.16 um).
+[[goal]]
+figure = "die_area_um2"
+max = 27700

@@ -67,6 +67,15 @@ foreach entry $::detached_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  # The buffer stands 3.5 um into the row, between two M5 straps, and not at the row's end beside the
+  # macro, where only one strap feeds its rails and its current gave the slice's worst drop.
+  set box [$inst getBBox]
+  set step [expr {round(3.5 * [$block getDbUnitsPerMicron])}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {$x - $step}]
+  } else {
+    set x [expr {$x + $step}]
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "clock tree: %s/%s on its own buffer from %s, beside %s" $inst_name $pin_name [$feed getName] \

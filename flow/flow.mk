@@ -67,6 +67,7 @@ $(1)_PLAN := $(addprefix $(FLOW_BUILD)/$(1)/floorplan/,floorplan.mk macros.tcl p
 
 $(call stage,$(1),$(2),floorplan,synth plan,synth,$$($(1)_PLAN) $(MCF_ROOT)/constraints/$(1).sdc \
   $(MCF_ROOT)/flow/scan_swap.tcl $(MCF_ROOT)/flow/$($(1)_PDN) $(MCF_ROOT)/flow/wire_rc.tcl $(MCF_ROOT)/flow/route_layers.tcl \
+  $(MCF_ROOT)/flow/supply_sites.tcl $(MCF_ROOT)/flow/slice_pins.tcl $(MCF_ROOT)/flow/slice_feed_check.tcl \
   $$($(1)_BLOCK_VIEWS),\
   DESIGN$(comma)LIBRARIES$(comma)FLOORPLAN,$$($(1)_RESULTS)/2_floorplan.odb)
 $(call stage,$(1),$(2),place,floorplan,floorplan,$(MCF_ROOT)/flow/scan_stitch.tcl $(MCF_ROOT)/flow/figures.tcl \

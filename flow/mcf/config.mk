@@ -23,6 +23,7 @@ export MACRO_PLACEMENT_TCL = $(MCF_FLOORPLAN)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(MCF_FLOORPLAN)/pins.tcl
 export PDN_TCL = $(MCF_ROOT)/flow/pdn_top.tcl
+export POST_PDN_TCL = $(MCF_ROOT)/flow/slice_feed_check.tcl
 export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -22,6 +22,7 @@ export MACRO_PLACEMENT_TCL = $(MCF_FLOORPLAN)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(MCF_FLOORPLAN)/pins.tcl
 export PDN_TCL = $(MCF_ROOT)/flow/pdn_slice.tcl
+export POST_PDN_TCL = $(MCF_ROOT)/flow/slice_pins.tcl
 export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -46,7 +47,10 @@ export PRE_CTS_TCL = $(MCF_ROOT)/flow/cts_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCF_ROOT)/flow/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 22 ps. The slice's own run read 2.6 ps less than the flow's margin, and the flat
+# session with the top's tree read 14.6 ps less than the slice alone (layouts of a8b5964), so 22 ps
+# leaves about 5 ps at FF once both levels are timed together.
+export HOLD_SLACK_MARGIN = 22
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(MCF_ROOT)/flow/figures.tcl

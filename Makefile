@@ -3,11 +3,12 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 .PHONY: all model-test cases bench bench-slice function ci ci-slice-place ci-layout-check ci-slice-equiv \
-        ci-slice-early ci-top-early ci-dft ci-selftest ci-placed-selftest clean
+        ci-slice-early ci-top-early ci-dft ci-selftest ci-placed-selftest ci-feed-selftest clean
 
 all: ci
 
 include flow/flow.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tools/dftsim.mk
 
@@ -62,7 +63,15 @@ ci-placed-selftest: slice-place
 	else grep -q "lies outside the core" build/selftest/placed/check.log && grep -q "not on a supply net" \
 	  build/selftest/placed/check.log && echo "placed checks fail on the damaged layout, as they must"; fi
 
-ci-selftest: check-selftest dftsim-selftest ci-placed-selftest
+# The feed check must fail on a top floorplan with one slice moved off the straps.
+ci-feed-selftest: top-floorplan
+	rm -rf build/selftest/feed && mkdir -p build/selftest/feed
+	if MCF_ROOT=$(MCF_ROOT) RESULTS=$(mcf_RESULTS) $(pnr_run) tests/cases/checks/slice_feed_shifted/damage.tcl \
+	  > build/selftest/feed/check.log 2>&1; then echo "feed check passed a shifted slice"; false; \
+	else grep -q "has no M7 strap of its net" build/selftest/feed/check.log \
+	  && echo "feed check fails on the shifted slice, as it must"; fi
+
+ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,8 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = $(MCF_ROOT)/build/signoff
+# --release for the release runs, --record to record a run's figures.
+SIGNOFF_FLAGS ?=
 
 # SIGN-OFF
 # Every level is built to its GDS first, the ECO stage included, and only the stages whose inputs
@@ -12,9 +14,9 @@ layouts: slice-gds slice-views top-gds
 
 signoff: layouts
 	mkdir -p $(SIGNOFF_OUT)
-	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/mcf_slice; \
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mcf_slice; \
 	  echo $$? > $(SIGNOFF_OUT)/status_mcf_slice
-	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) --out build/signoff/mcf; \
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mcf; \
 	  echo $$? > $(SIGNOFF_OUT)/status_mcf
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks
 	@cat $(SIGNOFF_OUT)/status_mcf_slice $(SIGNOFF_OUT)/status_mcf $(SIGNOFF_OUT)/status_own_checks \

@@ -159,9 +159,19 @@ do-slice-views:
 	done
 	grep -h "^view" $(SLICE_VIEWS)/abstract_*.log
 
+SLICE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
 .PHONY: slice-equivalence
 slice-equivalence: slice-place
-	$(call equivalence,mcf_slice,$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,clk)
+	$(call equivalence,mcf_slice,$(SLICE_MACRO_LIBS),clk,,3_place.odb,eqcheck)
+
+# The routed netlists are proved the same way, after the ECO stage.
+.PHONY: slice-equivalence-routed top-equivalence-routed
+slice-equivalence-routed: slice-final
+	$(call equivalence,mcf_slice,$(SLICE_MACRO_LIBS),clk,,6_final.odb,eqcheck-routed)
+
+top-equivalence-routed: top-final
+	$(call equivalence,mcf,$(SLICE_VIEWS)/mcf_slice_ss.lib,clk$(comma) reg_clk,"control_rule: off",6_final.odb,eqcheck-routed)
 
 # TOP
 .PHONY: top-plan
@@ -192,7 +202,7 @@ top-gds: slice-gds
 # The slices are compared at their pins, and the two clocks' crossings are left to the constraints.
 .PHONY: top-equivalence
 top-equivalence: top-place
-	$(call equivalence,mcf,$(SLICE_VIEWS)/mcf_slice_ss.lib,clk$(comma) reg_clk,"control_rule: off")
+	$(call equivalence,mcf,$(SLICE_VIEWS)/mcf_slice_ss.lib,clk$(comma) reg_clk,"control_rule: off",3_place.odb,eqcheck)
 
 # Feed points of the supplies at the bumps, for the power settings of sign-off.
 .PHONY: top-sources

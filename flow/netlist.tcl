@@ -1,4 +1,4 @@
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/$::env(STAGE_DB)
 set block [ord::get_db_block]
 
 # SCAN OUTPUTS

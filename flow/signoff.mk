@@ -19,7 +19,10 @@ signoff: layouts
 	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mcf; \
 	  echo $$? > $(SIGNOFF_OUT)/status_mcf
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) slice-equivalence-routed top-equivalence-routed; \
+	  echo $$? > $(SIGNOFF_OUT)/status_equivalence
 	@cat $(SIGNOFF_OUT)/status_mcf_slice $(SIGNOFF_OUT)/status_mcf $(SIGNOFF_OUT)/status_own_checks \
+	  $(SIGNOFF_OUT)/status_equivalence \
 	  | grep -qvx 0 && { echo "signoff: a level or an own check failed"; exit 1; } || echo "signoff: all passed"
 
 # The checks of a routed layout that matter between runs, without function and decks.

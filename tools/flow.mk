@@ -38,17 +38,18 @@ endef
 EQCHECK_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
                       $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 
-# $(call equivalence,LEVEL,LIBS,CLOCKS,JOB_LINES) proves the placed netlist of a level
-# against its synthesized RTL; LIBS are the views of its hardened blocks.
+# $(call equivalence,LEVEL,LIBS,CLOCKS,JOB_LINES,DATABASE,FOLDER) proves the netlist of a level's DATABASE
+# (3_place.odb or 6_final.odb) against its synthesized RTL in build/flow/LEVEL/FOLDER; LIBS are the views
+# of its hardened blocks.
 define equivalence
-	rm -rf $(realpath $(FLOW_BUILD))/$(1)/eqcheck && mkdir -p $(realpath $(FLOW_BUILD))/$(1)/eqcheck/in
-	cd $(realpath $(FLOW_BUILD))/$(1)/eqcheck && RESULTS=$(realpath $(FLOW_BUILD))/$(1)/results/asap7/$(1)/base \
-	  NETLIST=in/placed.v $(pnr_run) $(MCF_ROOT)/flow/netlist.tcl > netlist.log 2>&1
-	cp -r $(FLOW_BUILD)/$(1)/synth/stages $(realpath $(FLOW_BUILD))/$(1)/eqcheck/in/stages
+	rm -rf $(realpath $(FLOW_BUILD))/$(1)/$(6) && mkdir -p $(realpath $(FLOW_BUILD))/$(1)/$(6)/in
+	cd $(realpath $(FLOW_BUILD))/$(1)/$(6) && RESULTS=$(realpath $(FLOW_BUILD))/$(1)/results/asap7/$(1)/base \
+	  STAGE_DB=$(5) NETLIST=in/placed.v $(pnr_run) $(MCF_ROOT)/flow/netlist.tcl > netlist.log 2>&1
+	cp -r $(FLOW_BUILD)/$(1)/synth/stages $(realpath $(FLOW_BUILD))/$(1)/$(6)/in/stages
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS) $(2)) \
 	  --remove-port scan_out \
-	  -o $(realpath $(FLOW_BUILD))/$(1)/eqcheck/in/ref.v --findings $(realpath $(FLOW_BUILD))/$(1)/eqcheck/findings.txt \
-	  $$(cat $(FLOW_BUILD)/$(1)/synth/sources.f) > $(realpath $(FLOW_BUILD))/$(1)/eqcheck/ref.log 2>&1
+	  -o $(realpath $(FLOW_BUILD))/$(1)/$(6)/in/ref.v --findings $(realpath $(FLOW_BUILD))/$(1)/$(6)/findings.txt \
+	  $$(cat $(FLOW_BUILD)/$(1)/synth/sources.f) > $(realpath $(FLOW_BUILD))/$(1)/$(6)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
@@ -56,8 +57,8 @@ define equivalence
 	  "mode: replace" "golden_x: free" "coarse_cells: true" \
 	  "clock: [$(3)]" "constants: {scan_en: 0}" $(4) \
 	  "hints: [in/stages]" "budget_wall_s: 3600" "threads: 8" \
-	  "report_json: report.json" "log_file: eqcheck.log" > $(realpath $(FLOW_BUILD))/$(1)/eqcheck/job.yaml
-	cd $(realpath $(FLOW_BUILD))/$(1)/eqcheck && $(EQCHECK) --config job.yaml > result.txt 2>&1; \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(realpath $(FLOW_BUILD))/$(1)/$(6)/job.yaml
+	cd $(realpath $(FLOW_BUILD))/$(1)/$(6) && $(EQCHECK) --config job.yaml > result.txt 2>&1; \
 	  status=$$?; tail -5 result.txt; exit $$status
 endef
 comma := ,

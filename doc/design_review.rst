@@ -150,3 +150,45 @@ Second review
      - Ticks leave the west end with the broadcast's column delays, and the
        merge buffer holds every beat in flight, paced by credits.
      - ``backpressure``, merge assertions
+
+Known weaknesses
+----------------
+
+These were found while checking the interface outcomes and the mutant
+survivors against the frozen RTL. None breaks a requirement of the statement
+of work, and each stays open at release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - weakness
+     - effect
+     - cover
+   * - A ``DISP_DATA`` read cut by a core reset is issued again with
+       ``DISP_SELECT`` at its reset value.
+     - The access completes once, but returns the word of slice 0, row 0.
+     - A directed simulation outside the bench showed it. The bench reads
+       across resets with a select of 0 only.
+   * - ``STATUS.IDLE`` reads 1 while up to 16 output beats still wait for
+       ``out_ready``.
+     - Software that polls ``IDLE`` to know the stream has left must also
+       count ``ROWS_OUT``.
+     - Stated in the interface. Not exercised by the bench.
+   * - The bench accepts a register write that survives a core reset 0.3 ns
+       after ``reg_ack``. The RTL keeps it only when the reset reaches the
+       next ``clk`` edge after the write.
+     - The bench check passes because of its clock phase, not by design.
+     - ``core_reset``
+   * - The hand-over rule holding the fill while the input also has gaps.
+     - The outcome (one extra beat taken, latency never below D) was seen in a
+       directed simulation only.
+     - ``backpressure`` holds the fill without input gaps, ``gaps +stall``
+       has gaps without a hold.
+   * - A ``CONTROL`` or ``TILE_ROWS`` write that lands on beat 0 or on the row
+       boundary.
+     - The order is free by design, so either row may take the new value.
+     - Directed simulation only. ``bypass`` covers mid-row writes.
+   * - Mutants that survive the bench (top 4, 22 and 23, slice 12, 13 and 26).
+     - Each changes state that no port sequence was found to reach.
+     - The reasons are in the mutant run record.

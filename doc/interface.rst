@@ -89,9 +89,13 @@ edge of ``clk`` at which valid and ready are both high. The source holds a beat
 and its flag stable while valid is high and ready is low, and may not withdraw
 valid before the transfer.
 
-- ``in_ready`` is low during the core reset, during the eight-cycle wake-up
-  that follows the first ``in_valid`` of an idle period, and while the
-  hand-over rule holds the fill (the output is stalled).
+- ``in_ready`` is low during the core reset, while the block is idle
+  (``STATUS.IDLE``), and during the eight-cycle wake-up that follows the first
+  ``in_valid`` of an idle period. The source must therefore raise ``in_valid``
+  without waiting for ``in_ready``.
+- When the hand-over rule holds the fill (the output is stalled), the input
+  takes one more beat behind the held one and then lowers ``in_ready`` until
+  the fill resumes.
 - ``out_valid`` is low during the core reset. The output may stall the input,
   never the other way round: output beats of complete tile rows keep leaving
   while the input is idle.
@@ -104,7 +108,8 @@ valid before the transfer.
 
 With a continuous input and ``out_ready`` held high, every output beat leaves
 D = 7,114 cycles after the input beat at the same stream position, and the
-block takes one beat every cycle.
+block takes one beat every cycle. D is also the shortest latency, since input
+gaps and output stalls only add to it.
 
 Register port
 -------------
@@ -119,9 +124,10 @@ The port runs on ``reg_clk`` with a four-phase handshake:
    next request may be raised once ``reg_ack`` is low.
 
 An access takes a few ``reg_clk`` cycles for the crossings plus, for a
-displacement read, the slice round trip. During ``reg_rst_n`` the port is idle
-and ``reg_ack`` is low. The behaviour across a core reset is given in the
-specification (Resets): the access completes once, after the reset.
+displacement read, the slice round trip. From the second ``reg_clk`` edge of
+``reg_rst_n`` on, the port is idle and ``reg_ack`` is low. Across a core reset
+every request is acknowledged exactly once, but not always after the reset.
+The outcomes are listed under Requests that meet.
 
 Registers
 ---------
@@ -153,8 +159,9 @@ core domain and is reset by ``rst_n``.
      - ``STATUS``
      - RO
      - 0x00000001
-     - [0] ``IDLE`` (no work in flight, ``dist_active`` low), [1] ``FRAME_ERROR``
-       (sticky)
+     - [0] ``IDLE`` (``dist_active`` low, which leaves no row partly received
+       and no tick to issue, though beats may still wait in the output
+       buffer), [1] ``FRAME_ERROR`` (sticky)
    * - 0x03
      - ``ROWS_IN``
      - RO
@@ -188,24 +195,86 @@ at each tile row boundary: the row index returns to 0 when it reaches R.
 Requests that meet
 ------------------
 
+The register port carries one access at a time, so two register accesses
+never meet. The table gives the outcome wherever a register access, a reset or
+the stream meets another request on one register, store word or handshake.
+Where it says that the order is free, software cannot choose between the two
+outcomes, because the register port is asynchronous to ``clk``.
+
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - ``DISP_DATA`` read of a word that the median return writes in the same
-       cycle
-     - the order is free: the read returns the old or the new word
+   * - register read or write raised while ``rst_n`` is asserted
+     - the access waits and is carried out once the core reset has ended. A
+       read returns the value after the reset, and a write takes effect over
+       the reset value.
+   * - register write under way when ``rst_n`` is asserted
+     - the write takes effect. If it had already been written, it is written
+       again after the reset. ``reg_ack`` may rise during the reset, and the
+       next access then waits until the write has been applied again.
+   * - ``rst_n`` asserted after a write was acknowledged
+     - the reset clears the register. Within one ``clk`` cycle of ``reg_ack``
+       rising the order is free, and the write may be applied again instead.
+   * - register read under way when ``rst_n`` is asserted
+     - returns the value from before the reset if the core side had already
+       read it, otherwise the value after the reset. ``reg_ack`` may rise
+       during the reset.
+   * - ``DISP_DATA`` read under way or raised during ``rst_n``
+     - a read that the slice had not answered is issued again after the reset
+       with ``DISP_SELECT`` at its reset value, so it returns the word of
+       slice 0, row 0. The store contents are kept.
+   * - input or output beat and ``rst_n``
+     - no beat is transferred while ``rst_n`` is asserted. Beats in flight are
+       lost, and the next accepted beat is beat 0 of tile row 0, on side A.
+   * - register write under way when ``reg_rst_n`` is asserted
+     - the access is abandoned and is never acknowledged. The write took
+       effect only if the core side had already carried it out, and a write
+       waiting to be applied again after a core reset is dropped.
+   * - request raised while ``reg_rst_n`` is asserted
+     - the port ignores it until the reset has ended, then carries it out if
+       the master still holds it
+   * - ``reg_rst_n`` while a read waits for the end of ``rst_n``
+     - the read is abandoned, and the next access is served normally
+   * - ``DISP_DATA`` read of a word that the median return writes
+     - the store serves the write first when both arrive in the same cycle,
+       and otherwise serves them in order of arrival, so the order is free.
+       The read returns the old or the new word, never a mix. A word not yet
+       written for the current row reads as that of the last row with the same
+       index mod 8 (or the store's power-up content).
    * - ``DISP_DATA`` read and the resampler's load of the same store
-     - both complete; the store serves the median return first, then the
-       resampler, then the register read
+     - both complete. In one cycle the store serves the median return first,
+       then the resampler, then the register read.
+   * - ``DISP_DATA`` read while the block is idle
+     - the request opens the slice's clock, and the read completes as usual
+   * - ``DISP_SELECT`` write and a ``DISP_DATA`` read
+     - they never meet. The read uses ``DISP_SELECT`` as it stands when the
+       read is issued to the slice.
+   * - ``CONTROL`` write around beat 0 of a tile row
+     - a write acknowledged before beat 0 is transferred applies to that row.
+       For a write still under way at that moment the order is free, and it
+       applies to that row or to the next.
    * - ``CONTROL`` write during a tile row
-     - the row keeps the mode bits sampled at its beat 0
-   * - ``TILE_ROWS`` write during an ensemble
-     - takes effect at the next tile row boundary
-   * - register access and ``rst_n``
-     - the access waits or is issued again, and completes once after the reset
-   * - register access and ``reg_rst_n``
-     - the access is abandoned; a write may or may not have taken effect
+     - the row keeps the mode bits sampled at its beat 0, through both passes
+   * - ``TILE_ROWS`` write around a tile row boundary
+     - compared when the row's last beat is transferred, with the rule of the
+       ``CONTROL`` row above. If the new R is not above the index the next row
+       would get, the next row is row 0 of a new ensemble and expects
+       ``in_first``.
+   * - read of ``STATUS``, ``ROWS_IN``, ``ROWS_OUT`` or ``FRAME_ERRORS`` as it
+       changes
+     - the order is free, and the read returns the value before or after the
+       change, never a mix
+   * - ``in_valid`` low while ``out_ready`` is low
+     - each stall holds only its own side. Ticks stop once 16 beats wait for
+       the output, and ``in_ready`` stays high while work is in flight, unless
+       a beat already waits behind one that the hand-over rule holds. No beat
+       is lost or reordered, and the stalls only add to the latency.
    * - fill of tile row t+2 and pass 2 of tile row t on one side
-     - the fill of frame f waits until pass 2 has issued every tick of frame f
+     - a beat of frame f waits until every tick of frames 0 to f of row t has
+       been issued. The input takes one beat behind it, then ``in_ready``
+       falls, and it rises again the cycle after the fill resumes.
+   * - ``out_ready`` low after the last tick of a stream
+     - ``STATUS.IDLE`` reads 1 and ``in_ready`` is low about 32 cycles after
+       the last tick, while up to 16 beats still wait for ``out_ready``

@@ -79,7 +79,8 @@ $(call stage,$(1),$(2),droute,grt,grt,,ROUTING,$$($(1)_RESULTS)/5_3_fillcell.odb
 $(call stage,$(1),$(2),eco,droute,droute,$(MCF_ROOT)/flow/eco.tcl,ECO,$$($(1)_RESULTS)/5_route.odb)
 $(call stage,$(1),$(2),final,eco,eco,$(MCF_ROOT)/flow/routed_report.tcl $(MCF_ROOT)/flow/macro_table.py,FINISHING,\
   $$($(1)_RESULTS)/6_final.def)
-$(call stage,$(1),$(2),gds,final,final,$$($(1)_BLOCK_GDS),,$$($(1)_RESULTS)/6_final.gds)
+$(call stage,$(1),$(2),gds,final,final,$$($(1)_BLOCK_GDS) $(MCF_ROOT)/scripts/check_gds_merge.py,,\
+  $$($(1)_RESULTS)/6_final.gds)
 
 .PHONY: $(2)-route
 $(2)-route: $(2)-eco
@@ -126,6 +127,7 @@ do-$(2)-final:
 
 do-$(2)-gds:
 	$$(call orfs,$(1),gds,do-gds)
+	$(if $($(1)_BLOCK_GDS),$(PYTHON) $(MCF_ROOT)/scripts/check_gds_merge.py $$($(1)_RESULTS)/6_final.gds $($(1)_BLOCK_GDS))
 endef
 comma := ,
 

@@ -9,9 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps take the SRAMs' current from their M4 rails and every row's from M2: at 0.216 um (the
-# next width the layer allows after 0.12) they hold more cuts at each crossing and half the resistance.
-add_pdn_stripe -grid slice -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Wider M5 straps (0.216 um) take a bar-cut via onto the SRAMs' M4 pins and an off-centre pad on the
+# rail stacks, which broke M4 width and spacing rules in the block's GDS, so they stay at 0.12 um.
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}

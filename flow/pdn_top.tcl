@@ -10,9 +10,9 @@ source $::env(MCF_ROOT)/flow/supply_sites.tcl
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps match the slice's, because the GDS merge unites via cells of one name, and a
-# narrower strap gives the M4-M5 via of the same name a smaller pad than the slice's.
-add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 straps match the slice's, because the GDS merge unites via cells of one name, and another
+# strap width gives the M4-M5 via of the same name another pad than the slice's.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $::m7_width -spacing $::m7_spacing -pitch $::m7_pitch -offset $::m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0

@@ -2,14 +2,504 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``mcf`` in the imaging
-processor. The ports and registers are in the interface document, the
-behaviour and all numbers in the specification.
+processor. ``mcf`` is a hard block of 691.2 x 356.4 um. It holds eight
+``mcf_slice`` instances in two rows of four, and the top's own logic sits in a
+spine between the rows. The ports and registers are described in the
+Faujasite-MCF interface, and the behaviour, the floorplan and the derivation of
+every budget in the Faujasite-MCF specification.
 
-Hand-off views
---------------
+Every figure below is read from the layouts of commit bada049, from their
+final DEFs, the hand-off written from them and the routed and sign-off
+reports of both levels.
 
-``make signoff`` rebuilds every view from a clean checkout. All of them are
-written under ``build/`` and none is committed.
+Outline and pins
+----------------
+
+The origin is the lower-left corner. Signals use M1 to M7, and M8 and M9 carry
+only the supply mesh. The abstract blocks M1 to M9 over the whole outline, so
+no chip wire crosses the block. The sample pins are on M4 at a 0.144 um pitch
+within the spine's height, each 0.084 x 0.024 um. The other signal pins are on
+M7 on the south edge at a 0.512 um pitch, each 0.032 x 0.070 um. Places are
+pin centres from the final DEF, and bus bits rise towards the north on the side
+edges and towards the east on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - side
+     - layer
+     - count
+     - place (um)
+   * - ``in_valid``
+     - in
+     - west
+     - M4
+     - 1
+     - y 168.828
+   * - ``in_ready``
+     - out
+     - west
+     - M4
+     - 1
+     - y 168.972
+   * - ``in_first``
+     - in
+     - west
+     - M4
+     - 1
+     - y 169.116
+   * - ``in_data[127:0]``
+     - in
+     - west
+     - M4
+     - 128
+     - y 169.260 to 187.548
+   * - ``out_valid``
+     - out
+     - east
+     - M4
+     - 1
+     - y 168.828
+   * - ``out_ready``
+     - in
+     - east
+     - M4
+     - 1
+     - y 168.972
+   * - ``out_first``
+     - out
+     - east
+     - M4
+     - 1
+     - y 169.116
+   * - ``out_data[127:0]``
+     - out
+     - east
+     - M4
+     - 128
+     - y 169.260 to 187.548
+   * - ``reg_rst_n``, ``reg_clk``
+     - in
+     - south
+     - M7
+     - 1, 1
+     - x 306.192, 306.704
+   * - ``reg_req``, ``reg_ack``, ``reg_write``
+     - in, out, in
+     - south
+     - M7
+     - 1, 1, 1
+     - x 307.216, 307.728, 308.240
+   * - ``reg_addr[9:2]``
+     - in
+     - south
+     - M7
+     - 8
+     - x 308.752 to 312.336
+   * - ``reg_wdata[31:0]``
+     - in
+     - south
+     - M7
+     - 32
+     - x 312.848 to 328.720
+   * - ``reg_rdata[31:0]``
+     - out
+     - south
+     - M7
+     - 32
+     - x 329.232 to 345.104
+   * - ``clk``
+     - in
+     - south
+     - M7
+     - 1
+     - x 345.616
+   * - ``scan_en``, ``rst_n``
+     - in
+     - south
+     - M7
+     - 1, 1
+     - x 346.128, 346.640
+   * - ``scan_in[33:0]``, ``scan_out[33:0]``
+     - in, out
+     - south
+     - M7
+     - 34, 34
+     - x 347.152 to 381.456, ``scan_in[k]`` then ``scan_out[k]`` for each k
+   * - ``VDD``, ``VSS``
+     - inout
+     - over the block
+     - M9 (M8)
+     - 86 M9 straps each
+     - see Supplies and power
+
+That makes 410 signal pins. The south row holds slices 0 to 3 (R0, y =
+2.16 um) and the north row slices 7 to 4 (MX, y = 190.08 um), both at x =
+2.16, 174.96, 347.76 and 520.56 um, with the slices' pins facing the spine.
+
+The slice is 168.48 x 164.16 um. Its 412 signal pins are on M5 on its north
+edge, 0.024 x 0.084 um at a 0.24 um pitch, and it routes on M1 to M6, leaving
+M7 above it to the top. Places are in the slice's own coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - side
+     - layer
+     - count
+     - x (um)
+   * - ``dist_data[127:0]``
+     - in
+     - north
+     - M5
+     - 128
+     - 33.852 to 64.332
+   * - ``dist_valid``, ``dist_frame``, ``dist_pos``, ``dist_row``,
+       ``dist_first``, ``dist_last``, ``dist_mode``, ``dist_tick``,
+       ``dist_active``
+     - in
+     - north
+     - M5
+     - 22
+     - 64.572 to 69.612
+   * - ``rst_n``, ``scan_en``, ``scan_in[3:0]``
+     - in
+     - north
+     - M5
+     - 6
+     - 69.852 to 71.052
+   * - ``scan_out[3:0]``
+     - out
+     - north
+     - M5
+     - 4
+     - 71.292 to 72.012
+   * - ``cfg_slice_id``, ``disp_in_valid``, ``disp_in_tag``,
+       ``disp_in_word``
+     - in
+     - north
+     - M5
+     - 41
+     - 72.252 to 81.852
+   * - ``cfg_req``, ``cfg_addr``
+     - in
+     - north
+     - M5
+     - 9
+     - 82.092 to 84.012
+   * - ``clk``
+     - in
+     - north
+     - M5
+     - 1
+     - 84.252
+   * - ``disp_out_valid``, ``disp_out_tag``, ``disp_out_word``
+     - out
+     - north
+     - M5
+     - 38
+     - 84.492 to 93.372
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - north
+     - M5
+     - 33
+     - 93.612 to 101.292
+   * - ``merge_valid``, ``merge_first``, ``merge_data[127:0]``
+     - out
+     - north
+     - M5
+     - 130
+     - 101.532 to 132.492
+   * - ``VDD``
+     - inout
+     - inside
+     - M6
+     - 480 boxes
+     - 2.672 + 10.8k (k = 0 to 15)
+   * - ``VSS``
+     - inout
+     - inside
+     - M6
+     - 450 boxes
+     - 12.8 + 10.8k (k = 0 to 14)
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) clocks the slices and all of the top except the register
+side of ``mcf_regs``, which runs on ``reg_clk`` (100 MHz). The two clocks are
+asynchronous. The insertion delay from each clock pin is given below. The
+hand-off sessions report it from the earliest register clock pin at the early
+derate to the latest at the late derate, with no driving cell on the pin.
+The routed report gives the late arrival at the top's own registers at SS
+with the assumed ``BUFx4_ASAP7_75t_L`` driving the pin, which puts it about
+35 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - hand-off views (ps)
+     - routed report (ps)
+   * - ``clk``
+     - SS
+     - 165.4 to 420.4
+     - mean 450.6, 440.0 to 457.5
+   * - ``clk``
+     - TT
+     - 130.7 to 328.0
+     -
+   * - ``clk``
+     - FF
+     - 110.9 to 275.5
+     -
+   * - ``reg_clk``
+     - SS
+     - 80.7 to 94.4
+     - mean 130.0, 129.5 to 130.4
+   * - ``reg_clk``
+     - TT
+     - 67.9 to 79.2
+     -
+   * - ``reg_clk``
+     - FF
+     - 59.9 to 69.7
+     -
+
+The routed report leaves the slices out of the top's figure. Their clock pins
+see ``clk`` at 225.1 to 235.1 ps at SS, and the slice's own tree adds 167.4 to
+229.1 ps (128.5 to 174.5 ps at TT, 106.5 to 144.3 ps at FF). The slice flops
+therefore reach the late end of the block, and the latest arrival in the
+routed report, the slice tree included, is 457.6 ps in ``u_slice5``. The top's
+Liberty views carry the insertion as clock-tree-path arcs of both clocks.
+
+The chip's tree must balance to this insertion. The port budgets count from
+the clock arrival at a reference register near the block's mean, which the
+hand-off check reads at 421.3 ps (``clk``) and 121.8 ps (``reg_clk``) at SS and
+at 265.4 ps and 77.5 ps at FF, with the assumed driver. A chip flop that
+exchanges data with the block must be clocked at that arrival for the budgets
+to hold.
+
+``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously at
+its pin and released through a two-flop synchronizer in its own clock
+(``u_core_reset_sync`` in ``clk``, ``u_reg_reset_sync`` in ``reg_clk``), so the
+chip needs no synchronizer in front of them. The register reset also resets
+the core side of the register handshake, through a second synchronizer in
+``clk``. The SDC bounds each reset pin's path to its synchronizer at 1 ns and
+does not time it for hold. ``rst_n`` also lowers ``in_ready`` and
+``out_valid`` at once, through the synchronizer's clear and an AND gate behind
+their registers, under a 1.5 ns bound from the pin (Design review, DR8).
+
+Both clocks should run while a reset is asserted. The reset check holds
+``rst_n`` for five ``clk`` cycles and ``reg_rst_n`` for two ``reg_clk`` cycles,
+the depth of each reset pipeline (Scan shift and reset checks, Reset), and we
+recommend that the chip hold each reset at least that long.
+
+Port budgets
+------------
+
+A budget is the time the chip takes outside the block, counted from the
+reference register's clock arrival. The maximum is checked for setup at SS and
+the minimum for hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - clock
+     - outside, max (ps)
+     - outside, min (ps)
+   * - ``in_valid``, ``in_data``, ``in_first``
+     - in
+     - ``clk``
+     - 450
+     - 0
+   * - ``in_ready``
+     - out
+     - ``clk``
+     - 450
+     - 0
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - 400
+     - 0
+   * - ``out_valid``, ``out_data``, ``out_first``
+     - out
+     - ``clk``
+     - 400
+     - 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``reg_clk``
+     - 4,000
+     - 0
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``reg_clk``
+     - 4,000
+     - 0
+   * - ``scan_en``, ``scan_in[32:0]``, ``scan_out[32:0]``
+     - in, in, out
+     - ``clk``
+     - 100
+     - 0
+   * - ``scan_in[33]``, ``scan_out[33]``
+     - in, out
+     - ``reg_clk``
+     - 100
+     - 0
+
+Every input, clocks and resets included, is driven by a
+``BUFx4_ASAP7_75t_L``, and every output drives 10 fF, about 50 um of wire.
+The sign-off configuration checks the same budgets, driver and load. The
+reset pins are bounded in the SDC rather than budgeted (see Clocks and
+resets). ``reg_wdata`` bits 7:6 and 31:16 are read by nothing, since no
+register defines them.
+
+The hand-off views are written without driving cells, because a model would
+count the clock's driver into every arc, so the chip times its own drivers.
+The register handshake crosses between the clocks inside the block under
+bounds of one core period (``set_max_delay -ignore_clock_latency 1000``, no
+hold). A flat chip run should keep these exceptions from the block's SDC
+rather than declare the clocks asynchronous, which would drop the bounds.
+
+Supplies and power
+------------------
+
+The block has one supply pair, ``VDD`` and ``VSS`` (0.70 V at TT). The top's
+mesh has vertical M9 straps and horizontal M8 straps, 1.6 um wide at an 8 um
+pitch for each net, 86 M9 straps and 44 M8 straps of each. The M9 straps of
+``VSS`` are centred at x = 4.16 + 8k um and those of ``VDD`` at
+x = 8.16 + 8k um. M7 straps of 0.544 um at a 10.8 um pitch carry the supply
+down over the slices and the spine.
+
+The chip feeds the block through bumps on the M9 straps. The plan that the
+drop analysis assumes has 40 um between bumps of one rail, with the ``VDD``
+and ``VSS`` arrays offset by 20 um both ways and 16 um pads:
+
+- ``VDD`` bumps at (20 + 40i, 20 + 40j) um, 17 by 9, 153 bumps,
+- ``VSS`` bumps at (40 + 40i, 40 + 40j) um, 17 by 8, 136 bumps.
+
+Two M9 straps of the bump's net lie under each pad. The analysis feeds each of
+them at three points, at the pad's centre and 6 um either side, which gives
+918 feed points on ``VDD`` and 816 on ``VSS`` (``flow/power_sources.tcl``
+writes them for the sign-off configuration). A chip bump plan that differs
+from this one needs the top's drop run again with its own feed points.
+
+Each slice's supply pins are boxes on its M6 straps under the top's M7 straps
+of the same net, 480 on ``VDD`` and 450 on ``VSS``, each 0.544 x 0.288 um on
+30 straps of each net (``flow/slice_pins.tcl``). The M7 straps cross every
+slice at the same places in its own coordinates, because every slice origin
+lies a whole number of strap pitches from the top's core edge
+(``flow/supply_sites.tcl``). The top's floorplan checks that all 7,440 boxes
+of the eight slices lie under a strap.
+
+The drop is static, on the bench's workload in its steady window at TT, with
+ideal supplies at the feed points. The top's analysis spreads each slice's
+current over its supply boxes. The limit of 3% per rail is shared as 2.5% for
+the top grid and 0.5% inside a slice (Faujasite-MCF specification, Power
+grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - slice power on the workload
+     - 78.3 mW, 48.2 mW of it in the 17 SRAMs (typical view, an estimate)
+   * - block power
+     - about 0.64 W, about 0.92 A on each rail
+   * - static drop inside a slice
+     - 0.38%
+   * - static drop of the top grid
+     - 0.48% on ``VDD``, 0.53% on ``VSS``
+   * - both added
+     - 0.91% (limit 3%)
+
+The top's worst points lie on leaf clock buffers in the spine, at
+(411.0, 172.5) um on ``VDD`` and (494.9, 185.8) um on ``VSS``.
+
+Scan
+----
+
+The block has 34 chains, each from ``scan_in[k]`` to ``scan_out[k]``:
+
+- chains 0 to 31 pass through the slices, chain 4s + j being chain j of slice
+  s, with 2,895 flops each,
+- chain 32 holds the top's 4,534 ``clk`` flops,
+- chain 33 holds the top's 61 ``reg_clk`` flops.
+
+That is 97,235 scan flops. The chains were stitched by location after the
+first global placement, and their order is in the hand-off netlists. No scan
+DEF is written. The scan flops have only an inverted output, so a chain of odd
+length inverts its data. Chains 0 to 31 and 33 invert, chain 32 does not.
+
+``scan_en`` is 1 in shift and must be 0 in functional mode. It also drives the
+test pins of the clock gates, so every gate is open in shift. Both clocks shift
+at 10 ns (100 MHz).
+The reset synchronizers are on no chain. Our shift check pulses both resets
+before it shifts, so that they hold known values, and keeps them released
+while shifting (Scan shift and reset checks, Scan shift).
+
+The block has no lockup latches. No chain mixes clocks, and each chain begins
+and ends at the block's pins, so none is needed inside. A chip that joins
+chains needs a lockup latch at a join between clocks, in particular where
+chain 33 meets a ``clk`` chain or where a block chain meets a chain of another
+tree.
+
+Corners and derates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - temperature
+     - used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup, views
+   * - TT
+     - 0.70 V
+     - 25 C
+     - power, static drop, views
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold, views
+
+Both levels derate cell and net delays by 5% early and late, and the slice
+derates the SRAM cells by 10% both ways. Every clock has 30 ps of setup and
+8 ps of hold uncertainty in both modes. The parasitics come from one
+extraction corner, since the kit's rules hold a single density model.
+
+The SRAMs (``fakeram7_128x64`` and ``fakeram7_256x32``) have a typical Liberty
+view only, which all three corners read. Every figure that involves a macro is
+therefore an estimate on a derated typical view. That covers the tile-store and
+displacement-store paths in the slice, the SRAM power and the drop figures
+that follow from it. Every
+slice port is registered, so the port arcs of the slice's views pass no
+macro.
+
+Hand-off views and rebuilding
+-----------------------------
+
+``make layouts`` builds both levels to GDS, with the slice's abstract and
+views in between, and runs again only the stages whose inputs changed.
+
+``make handoff`` visits ``make layouts`` first (``HANDOFF_LAYOUTS=`` takes the
+layouts as they stand) and then writes each level from its routed database
+into ``build/handoff/NAME`` (``flow/handoff.mk``, four threads by default).
 
 .. list-table::
    :header-rows: 1
@@ -17,48 +507,138 @@ written under ``build/`` and none is committed.
    * - view
      - ``mcf_slice``
      - ``mcf``
-   * - netlist
-     - ``build/flow/mcf_slice/results/asap7/mcf_slice/base/6_final.v``
-     - ``build/flow/mcf/results/asap7/mcf/base/6_final.v``
-   * - GDS
-     - ``.../mcf_slice/base/6_final.gds``
-     - ``.../mcf/base/6_final.gds``
-   * - DEF
-     - ``.../mcf_slice/base/6_final.def``
-     - ``.../mcf/base/6_final.def``
-   * - SPEF
-     - ``build/signoff/mcf_slice/parasitics/``
-     - ``build/signoff/mcf/parasitics/``
-   * - LEF and Liberty (SS, TT, FF)
-     - ``build/flow/mcf_slice/abstract/``
-     - not written: ``mcf`` is the top of the block
-   * - SDC
-     - ``constraints/mcf_slice.func.sdc``, ``constraints/mcf_slice.shift.sdc``
-     - ``constraints/mcf.func.sdc``, ``constraints/mcf.shift.sdc``
+   * - layout
+     - ``mcf_slice.gds``
+     - ``mcf.gds``, with the slices merged in
+   * - abstract
+     - ``mcf_slice.lef``
+     - ``mcf.lef``
+   * - timing views
+     - ``mcf_slice_ss.lib``, ``mcf_slice_tt.lib``, ``mcf_slice_ff.lib``
+     - ``mcf_ss.lib``, ``mcf_tt.lib``, ``mcf_ff.lib``
+   * - netlists
+     - ``mcf_slice.v``, ``mcf_slice.pg.v``
+     - ``mcf.v``, ``mcf.pg.v`` (they instantiate ``mcf_slice``)
+   * - parasitics
+     - ``mcf_slice_rc0.spef``
+     - ``mcf_rc0.spef``
+   * - constraints
+     - ``constraints/mcf_slice.sdc``, ``.func.sdc``, ``.shift.sdc``
+     - ``constraints/mcf.sdc``, ``.func.sdc``, ``.shift.sdc``
 
-Each Liberty view of the slice is written in a session with only its own
-corner loaded and from an SDC without driving cells, so the fast view carries
-the fast clock-to-output and the top's hold check sees it.
+Each corner's views are written in a session that loads only that corner's
+libraries, from the level's SDC without driving cells. The plain netlist
+leaves out cells without a signal pin (taps, fillers, decaps), and the one
+with supplies keeps every cell for a comparison with the layout.
+``MANIFEST.json`` records the commit, whether the work tree was clean, the
+files that each mode's SDC reads, the layout files the hand-off came from and
+the size and SHA-256 of every file. The SDCs source the sign-off command's SDC
+procedures, which the manifest lists as an external file with its checksum,
+so the chip needs that file to read them. The logs are in
+``build/handoff/logs/NAME``.
 
-Placing the block
------------------
+``make signoff`` builds the layouts and then runs the sign-off command on both
+levels, the project's own checks and the equivalence of the routed netlists
+with the RTL. Its results are in ``build/signoff``.
 
-- The die is 691.2 x 356.4 um, with M1 to M7 for signals and M8 and M9 for
-  power only. Supplies enter at bumps on a 40 um grid per rail (VDD and VSS
-  arrays offset by 20 um), 16 um pads over the M9 straps.
-- ``in_*`` pins are on the west edge and ``out_*`` on the east edge, so the
-  beamformer sits to the west and the Doppler estimator to the east. Register
-  port, clocks, resets and scan are on the south edge.
-- The sample ports are registered next to their pins and have budgets of
-  450 ps (input) and 400 ps (output) outside the block. The register port has
-  4 ns each way on ``reg_clk``.
-- ``scan_en`` must be 0 in functional mode. The block has 34 scan chains,
-  ``scan_in[k]`` to ``scan_out[k]``; chains 0 to 31 run through the slices
-  (2,895 flops each), chain 32 holds the top's ``clk`` flops (4,534) and
-  chain 33 its ``reg_clk`` flops (61). Scan flops have only an inverted
-  output, so a chain of odd length inverts its data.
-- After ``in_valid`` rises on an idle block, ``in_ready`` follows about nine
-  cycles later while the slices' clocks wake up.
+``make handoff`` ends with a check of the top's Liberty view against its
+layout. A wrapper around the model and the routed layout are timed with the
+functional constraints, setup at SS and hold at FF, and
+``build/handoff/check/port_slack.txt`` gives the slack of every port on both
+sides. The difference is the model's slack less the layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - clock
+     - ports
+     - largest difference (ps)
+     - layout's CRPR credit (ps)
+     - without CRPR credit (ps)
+   * - setup, SS
+     - ``clk``
+     - 329
+     - -68.4 at ``out_data[75]``
+     - 58.3
+     - -11.0 at ``out_valid``
+   * - setup, SS
+     - ``reg_clk``
+     - 60
+     - -26.4 at ``reg_rdata[4]``
+     - 16.5
+     - -10.1 at ``reg_rdata[26]``
+   * - hold, FF
+     - ``clk``
+     - 328
+     - -25.1 at ``in_ready``
+     - 30.4
+     - -6.0 at ``in_data[12]``
+   * - hold, FF
+     - ``reg_clk``
+     - 59
+     - -2.8 at ``reg_rdata[27]``
+     - 7.8
+     - +5.1 at ``reg_rdata[29]``
+
+At an output, the layout's slack holds a CRPR credit for the tree that the
+launching register shares with the reference register of the budget. A
+Liberty model cannot hold that credit, so it is pessimistic by up to 68 ps.
+Without the credit the two agree within 11 ps at SS and 6 ps at FF, and the
+rest comes from the clock pin's lumped load on its driver. The model is
+optimistic only at inputs, by up to 8.7 ps on setup at the sample inputs and
+0.5 ps on hold.
+
+Open items
+----------
+
+The design's functional weaknesses are listed in the Design review, Known
+weaknesses. None breaks a requirement, and all stay open at release. Six
+mutants survive the bench, and the reasons are in the run records Mutants of
+the top-level bench and Mutants of the slice's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutant
+     - change
+     - why no port sequence shows it
+   * - ``mcf``
+     - 4
+     - realign phase register of bank 5, bit 0 inverted (slice 7)
+     - in the sweep the bit is sampled only where it reads as loaded, and
+       results from outside the sweep are never written
+   * - ``mcf``
+     - 22
+     - correlator busy flag without reset (slice 5)
+     - a stale raw word can only be matched when it is a frame 0 word, which
+       is zero like every word it meets
+   * - ``mcf``
+     - 23
+     - map-back issue start on slot 7 stuck at 1 (slice 2)
+     - the output buffer is full whenever the extra start could happen
+   * - ``mcf_slice``
+     - 12
+     - always-on gate's test enable stuck at 1
+     - the gate's enable is 1 from the first reset on
+   * - ``mcf_slice``
+     - 13
+     - divider count bit 0 inverted
+     - the divider steps on, but each quotient is used after four steps
+   * - ``mcf_slice``
+     - 26
+     - upper bit of tap 1's read slot stuck at 0
+     - the slots it confuses hold the same word
+
+On the physical side these remain:
+
+- The SRAM figures are estimates on a typical view (see Corners and derates).
+- The parasitics have one extraction corner.
+- The top's Liberty view is slightly optimistic at the sample inputs (see
+  Hand-off views and rebuilding).
+- Hold at the top's input ports is thin when both levels are timed flat
+  (Faujasite-MCF specification, Clock tree).
 
 Slice note
 ----------
@@ -77,99 +657,101 @@ corners in the slice's own coordinates, from the final DEF
      - x (um)
      - y (um)
      - orientation
-   * - ``u_tile_store.u_pair0_a``
+   * - ``u_tile_store.u_pair0_a.u_ram``
      - 128x64
      - 2.160
      - 120.960
      - MY
-   * - ``u_tile_store.u_pair0_b``
+   * - ``u_tile_store.u_pair0_b.u_ram``
      - 128x64
      - 2.160
      - 97.200
      - MY
-   * - ``u_tile_store.u_pair1_a``
+   * - ``u_tile_store.u_pair1_a.u_ram``
      - 128x64
      - 2.160
      - 73.440
      - MY
-   * - ``u_tile_store.u_pair1_b``
+   * - ``u_tile_store.u_pair1_b.u_ram``
      - 128x64
      - 2.160
      - 49.680
      - MY
-   * - ``u_tile_store.u_pair2_a``
+   * - ``u_tile_store.u_pair2_a.u_ram``
      - 128x64
      - 2.160
      - 25.920
      - MY
-   * - ``u_tile_store.u_pair2_b``
+   * - ``u_tile_store.u_pair2_b.u_ram``
      - 128x64
      - 2.160
      - 2.160
      - MY
-   * - ``u_tile_store.u_pair3_a``
+   * - ``u_tile_store.u_pair3_a.u_ram``
      - 128x64
      - 149.580
      - 120.960
      - R0
-   * - ``u_tile_store.u_pair3_b``
+   * - ``u_tile_store.u_pair3_b.u_ram``
      - 128x64
      - 149.580
      - 97.200
      - R0
-   * - ``u_tile_store.u_pair4_a``
+   * - ``u_tile_store.u_pair4_a.u_ram``
      - 128x64
      - 149.580
      - 73.440
      - R0
-   * - ``u_tile_store.u_pair4_b``
+   * - ``u_tile_store.u_pair4_b.u_ram``
      - 128x64
      - 149.580
      - 49.680
      - R0
-   * - ``u_tile_store.u_pair5_a``
+   * - ``u_tile_store.u_pair5_a.u_ram``
      - 128x64
      - 149.580
      - 25.920
      - R0
-   * - ``u_tile_store.u_pair5_b``
+   * - ``u_tile_store.u_pair5_b.u_ram``
      - 128x64
      - 149.580
      - 2.160
      - R0
-   * - ``u_tile_store.u_pair6_a``
+   * - ``u_tile_store.u_pair6_a.u_ram``
      - 128x64
      - 23.922
      - 2.160
      - MY
-   * - ``u_tile_store.u_pair6_b``
+   * - ``u_tile_store.u_pair6_b.u_ram``
      - 128x64
      - 54.162
      - 2.160
      - R0
-   * - ``u_tile_store.u_pair7_a``
+   * - ``u_tile_store.u_pair7_a.u_ram``
      - 128x64
      - 97.578
      - 2.160
      - MY
-   * - ``u_tile_store.u_pair7_b``
+   * - ``u_tile_store.u_pair7_b.u_ram``
      - 128x64
      - 127.818
      - 2.160
      - R0
-   * - ``u_disp_store``
+   * - ``u_disp_store.u_ram``
      - 256x32
      - 80.028
      - 118.800
      - R0
 
-The tile-store read must stay one cycle from the address register to the
-pair's data register. The table gives the worst setup slack of each pair's
-paths at SS with 5% OCV, 10% on the SRAM views and 30 ps of uncertainty, on
-the routed slice with extracted parasitics (``routed_report.tcl`` of the
-final layout). "request" is the address register into the macro, "read" the
-macro's output into the data register, "select" the side select as seen from
-the pass-2 bank mux.
+Each leg of the tile-store read must fit in one cycle (Faujasite-MCF
+specification, Tile store). The table gives the worst setup slack of each
+pair's paths at SS with 5% OCV, 10% on the SRAM views and 30 ps of
+uncertainty, on the routed slice with extracted parasitics
+(``flow/routed_report.tcl`` writes ``build/flow/mcf_slice/pair_slack.csv``).
+"request" runs from the pair's address, enable and write registers into both
+macros, "read" from the macros' outputs through the side select into the
+pair's data register, and "select" from the side-select register through the
+same multiplexer into the data register.
 
 .. list-table::
    :header-rows: 1
@@ -179,37 +761,37 @@ the pass-2 bank mux.
      - read (ps)
      - select (ps)
    * - 0
-     - 661.1
-     - 633.5
-     - 530.9
+     - 667.95
+     - 639.55
+     - 540.16
    * - 1
-     - 638.1
-     - 637.2
-     - 632.0
+     - 646.20
+     - 650.25
+     - 637.63
    * - 2
-     - 637.5
-     - 648.5
-     - 612.5
+     - 652.67
+     - 644.87
+     - 622.23
    * - 3
-     - 690.8
-     - 647.1
-     - 520.7
+     - 662.34
+     - 656.10
+     - 534.47
    * - 4
-     - 695.6
-     - 664.1
-     - 648.7
+     - 646.50
+     - 658.40
+     - 645.65
    * - 5
-     - 683.3
-     - 653.8
-     - 527.1
+     - 686.20
+     - 649.22
+     - 532.91
    * - 6
-     - 664.6
-     - 619.6
-     - 288.1
+     - 687.36
+     - 624.72
+     - 291.24
    * - 7
-     - 661.3
-     - 616.8
-     - 284.2
+     - 695.96
+     - 624.72
+     - 287.30
 
-The SRAM Liberty is typical only, so every figure that involves a macro is an
-estimate on a 10% derated typical view.
+The request and read columns rest on the SRAM's typical view and are
+estimates.

@@ -697,8 +697,9 @@ resulting height.
      - 5 um soft blockage on every macro pin edge for hold buffers, rows kept
        1.08 um off every macro
    * - pins
-     - all on the north edge on M5 at a 0.24 um pitch, inputs west of the clock
-       pin, outputs east of it; ``clk`` at x = 84.25 um on every slice
+     - all on the north edge on M5 at a 0.24 um pitch, inputs and
+       ``scan_out`` west of the clock pin, the other outputs east of it;
+       ``clk`` at x = 84.25 um on every slice
    * - routing layers
      - M1 to M6 for signals, supply pins on M6
 
@@ -745,18 +746,53 @@ Power grid
 
 Slices carry the M1/M2 standard-cell rails, M5 straps (0.12 um at a 5.4 um
 pitch) and M6 straps (0.288 um at a 5.4 um pitch) over cells and macros. The
-M6 straps are the slice's supply pins. The top adds M7 straps (0.544 um at a
-10.8 um pitch) and an M8/M9 mesh (1.6 um at an 8 um pitch). Each rail has
-bumps on a 40 um grid, the VDD and VSS arrays offset by 20 um both ways, with
-16 um pads. The grid is fed at points on the M9 straps under each pad (918 on
-VDD and 816 on VSS). The drop limit of 3% per rail is shared out as 2.5% for
-the top grid and 0.5% inside a slice, with 2 mW for each active 128x64 macro.
+top's own rows have the same rails and straps, and the top adds M7 straps
+(0.544 um at a 10.8 um pitch, ground first at 2.0 um from the core edge and
+power 0.672 um east of it) and an M8/M9 mesh (1.6 um at an
+8 um pitch). Each slice origin lies 16 strap pitches after the last, so the M7
+straps cross every slice at the same places in its own coordinates. The
+slice's supply pins are the boxes of its M6 straps under the M7 straps of the
+same net, 480 on VDD and 450 on VSS, and the top checks after its grid that
+every box lies under a strap. Each rail has bumps on a 40 um grid, the VDD and
+VSS arrays offset by 20 um both ways, with 16 um pads. The grid is fed at
+points on the M9 straps under each pad (918 on VDD and 816 on VSS).
 
-The bump pitch is set against the block's power density. On the sustained
-workload a slice draws 110 mW (80 mW of it in its SRAMs, an estimate on their
-typical view) and the top's own logic 16 mW, about 0.9 W over the 0.246 mm2
-die, or 3.6 W/mm2. At a 40 um pitch a bump of each rail serves 1,600 um2,
-about 6 mW.
+The drop limit of 3% per rail is shared out as 2.5% for the top grid and 0.5%
+inside a slice. The plan assumed 2 mW for each active 128x64 macro. The
+macros' own typical view gives about 2.8 mW each at 1 GHz, and the drop is
+judged at that figure, which is an estimate, since the SRAM views are typical
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - slice power on the workload
+     - 78.4 mW, of it 48 mW in the 17 SRAMs (typical view, an estimate)
+   * - top's own power
+     - 16 mW
+   * - block power
+     - 0.64 W over 0.246 mm2, 2.6 W/mm2
+   * - bump pitch
+     - 40 um per rail, so one bump of each rail for every 1,600 um2 (about 4 mW)
+   * - static drop inside a slice
+     - 0.59% (share 0.5%, open)
+   * - static drop of the top grid
+     - 0.63% (share 2.5%)
+   * - both added
+     - 1.22% (limit 3%)
+
+The drop analysis takes a hardened block's current at the middle of each of
+its pin shapes. With the slice's whole M6 straps as pins, each slice's 112 mA
+came out of the middle of 30 straps, and 12 of the top's 20 mV of drop lay on
+the last 5 um of M6 to that point. Pins under the straps spread the current
+over 930 boxes, as the cells draw it. The slice's worst drop lay on the rails
+of the SRAM clock buffers at the row ends beside the macros, which only one M5
+strap fed; those buffers stand 3.5 um into the row. The slice still exceeds
+its share, at the SRAMs' two-cut M5 to M6 vias and at the buffers in the
+channel between the pair 7 macros. Figures are from the
+sign-off runs of commit f0ce044; the split of the drop is in the run records.
 
 Clock tree
 ~~~~~~~~~~
@@ -766,9 +802,22 @@ slice clock pins and the top's own root gate. Inside a slice the tree starts
 below the two root gates. The SRAM clock pins are taken off the tree while it
 is built and joined to the register tree afterwards, so they are clocked with
 the flops and not on a macro tree of their own. Tree wires are estimated and
-routed on M5 and above. The routed slice has 21 ps of skew at 223 ps of
-insertion, and the flat skew of ``clk`` over every sink of the block is held
-to 100 ps by the project's own check.
+routed on M5 and above. The routed slice has 24 ps of skew at 227 ps of
+insertion (SS), and the flat skew of ``clk`` over every sink of the block is
+held to 100 ps by the project's own check.
+
+Hold is repaired to 22 ps inside the slice, and sign-off reads 17.4 ps at FF
+on the routed slice. The slice's own run times its clock pin from an ideal
+driver, while in the block the pin hangs on a leaf of the top's tree, and the
+ports' hold budgets assume the top's registers are clocked at the slice's mean
+arrival. The first layouts kept 10 ps, read 7.4 ps alone and -7.2 ps when both
+levels were timed flat (those paths were not kept), so the margin was raised
+to cover that gap with about 5 ps to spare. With 22 ps the flat session
+at FF read +14.5 ps inside the slices (as the slice alone), +32 ps from a
+slice into the top, +47 ps from the top into a slice and +5.6 ps on the top's
+input ports (layouts of bada049), whose budgets count from a later reference
+in the flat netlist than in the top's own run. On the layouts of f0ce044 the
+flat worst is +6.8 ps.
 
 RTL freeze
 ----------

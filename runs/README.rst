@@ -97,3 +97,25 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 19,330 placed
      - r05
+   * - whole sign-off, recorded
+     - f0ce044
+     - ``mcf_slice``
+     - sign-off
+     - +75.2
+     - 0
+     - +17.4
+     - none
+     - 0
+     - 63,922 placed
+     - r06
+   * - whole sign-off, recorded
+     - f0ce044
+     - ``mcf``
+     - sign-off
+     - +162.5
+     - 0
+     - +9.0
+     - none
+     - 0
+     - 19,263 placed
+     - r06

@@ -69,6 +69,47 @@ alone.
        which leaves the buffer full again. The next pop of the slice comes
        eight ticks later, at one tick a cycle at most, so the count stays at
        four until slot 7.
+   * - 90
+     - ``mcf_divider`` ``remaining`` bit 0 inverted in the decrement only,
+       slice 1
+     - survives, and no port sequence reaches it. The count still reads 0
+       after a reset, but a start loads 4 and the decrement of 4 with bit 0
+       inverted gives 4 again, so from the first start on the divider steps
+       in every cycle, as in mutant 13 of the slice's run. A start (peak steps
+       23 and 28) takes priority over a step, and the quotient is used at
+       steps 28 and 33, after exactly four steps in both designs, which
+       replace all four quotient bits. A word needs steps 0 to 33 with no new
+       block and no reset in between, and the extra steps change only the
+       divider's own registers.
+   * - 102
+     - ``mcf_ingest`` ``request_data`` stuck at 0 in the register-read grant,
+       slice 5
+     - survives, and no port sequence reaches it. The slice's request stays
+       high until its acknowledge has crossed the return chain, so the
+       mutant grants a second read of the same address in the cycle the first
+       read's data returns, unless a returned word or a resampler read takes
+       that cycle. The acknowledge is already set by then, so its timing is
+       unchanged, and the second capture reaches ``cfg_rdata`` two cycles
+       after it. The return chain carries the acknowledge and the masked data
+       through the same registers, and the register block takes the data
+       only in the cycle the acknowledge arrives, when the chain still holds
+       the first capture. The extra access is a read, and its data returns in
+       a cycle that no resampler read owns.
+   * - 109
+     - ``mcf_distributor`` ``pop`` stuck at 1 as the load condition of
+       ``bc_last``
+     - survives, and no port sequence reaches it. ``bc_last`` takes
+       ``at_row_end`` in every cycle, so after the last beat of a row it is
+       high for one cycle only instead of until the next beat. The position
+       counters move only on a pop or a reset, so in the cycle after a pop
+       both designs load the same value. The ``ROWS_IN`` count reads
+       ``bc_last`` only with ``bc_valid``, and a slice's row end is
+       ``beat_valid`` and ``beat_last`` together, which pass through the spine
+       and the slice's input register side by side (the gated clock holds
+       both at once).
+
+Mutants 90, 102 and 109 survived the whole sign-off run of the final layouts,
+in which the mutant check met both bars.
 
 After the changes (commit aac464e)::
 
@@ -99,6 +140,21 @@ the ``workload``, ``gaps`` (both seeds), ``backpressure``, ``drain`` and
 with the output buffer full, and the condition was never met. Mutant 4 was not
 simulated apart from the sign-off run, because its sampling slots follow
 directly from the sweep counter.
+
+A third scratch simulation ran all twelve runs with mutations 90, 102 and 109
+in place (the first two in every slice) and a copy of the unchanged logic
+beside each, and every run passed:
+
+- The mutated divider's count differed from the unchanged one in 2,321,126
+  cycles and its quotient in 1,871,932, but the 22,928 quotients compared at
+  steps 28 and 33 were all equal.
+- 2,364 of the 2,369 slice register reads were followed by a second read (294
+  of 294 in slice 5). No second capture differed from the first in these runs,
+  so a second build inverted every second capture, and all twelve runs still
+  passed. The same build with every capture inverted failed ``workload`` and
+  ``regs`` at the first ``DISP_DATA`` read.
+- The mutated ``bc_last`` differed from the unchanged one in 360,633 of
+  557,570 cycles, never in a cycle with ``bc_valid`` set.
 
 Mutants of the slice's own run
 ==============================

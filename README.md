@@ -13,30 +13,39 @@ level (`mcf`).
 
 ## Status
 
-Figures come from the whole sign-off runs and the project's own checks on the
-layouts of commit a8b5964 (RTL frozen at eb0b804). `mcf_slice` is signed off
-(SIGNOFF PASS). `mcf` is **not signed off**: every sign-off check passes but the
-static IR drop, and two of the project's own checks miss. The open items stand in
-`signoff/pending`.
+Figures come from the whole sign-off runs (recorded with `--record`) and the
+project's own checks on the layouts of commit f0ce044. The RTL is frozen at
+eb0b804. Both levels are signed off: `mcf_slice` and `mcf` each read
+**SIGNOFF PASS**. One of the project's own checks is open: the slice's share
+of the static drop (0.59% against 0.5%), listed in `signoff/pending` with its
+cause. Run records are in `runs/`.
 
 | target | limit | measured | verdict |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | slice +77.5 ps, top +156.8 ps | met |
-| hold at FF, each level | slack >= 0 | slice +7.4 ps, top +11.8 ps | met |
-| hold at FF, flat over both levels | slack >= 0 | -7.2 ps | **open** |
-| skew of clk over every sink | 100 ps | 60.0 ps | met |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | slice +75.2 ps, top +162.5 ps | met |
+| hold at FF, each level | slack >= 0 | slice +17.4 ps, top +9.0 ps | met |
+| hold at FF, flat over both levels | slack >= 0 | +6.8 ps | met |
+| skew of clk over every sink | 100 ps | 45.6 ps | met |
 | sustained input rate | 3,990 samples per kcycle | 4,000 | met |
 | latency | D = 7,114 cycles | 7,114 on every beat | met |
 | idle over workload cell power | 15% | 3.8% | met |
-| SLVT share | 32% | 5.3% | met |
+| SLVT share | 32% | 4.8% | met |
 | starting utilization, slice | 53% | 52.2% | met |
 | channels between slices | 12 um | 4.32 um | met |
-| static IR drop, both levels added | 3% (0.5% slice, 2.5% top) | 5.1% (slice 0.58%, top 4.54%) | **open** |
-| mutants caught | 85% all, 70% control | 90%, 85% | met |
+| static IR drop per rail, each level | 3% | slice 0.59%, top 0.63% | met |
+| static IR drop, both levels added | 3% (0.5% slice, 2.5% top) | 1.22% (slice 0.59%, top 0.63%) | **open** (slice share) |
+| outline | slice 27,700 um2, top 246,400 um2 | 27,658 um2, 246,344 um2 | met |
+| mutants caught | 85% all, 70% control | top 90%, slice 90% (all) | met |
 | coverage | 90% lines and branches | 100%, 99.8% | met |
-| slice cells | 78,000 synthesized | 51,869 synthesized, 57,417 placed | met |
+| slice cells | 78,000 synthesized | 51,869 synthesized, 63,922 placed | met |
 | DRC, LVS, routing | clean | clean at both levels | met |
+| routed netlists equal to the RTL | proved | both levels | met |
 
+The SRAM views are typical only, so every figure that involves an SRAM
+(its timing, the power and the drop) is an estimate. The known weaknesses of
+the design and the bench are listed in the design review. The hand-off views
+(`make handoff`) and release 1.0 are not yet built from a signed-off clean
+checkout.
 
 ## Layout of the repository
 
@@ -62,7 +71,10 @@ sign-off command, the slice flow through global placement, the equivalence
 check of that netlist, the early sign-off runs and the layout check.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-sign-off command and the project's own checks. The machine needs the sign-off
+sign-off command, the project's own checks and the equivalence of the routed
+netlists (`make signoff SIGNOFF_FLAGS=--release` for the release runs).
+`make handoff` writes the views that chip integration receives into
+`build/handoff/`, as the integration notes describe. The machine needs the sign-off
 command (`signoff`), which judges every level, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
 OpenROAD-flow-scripts with its ASAP7 platform, Verilator, KLayout and Python 3

@@ -41,7 +41,7 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 # The SRAM clock pins leave the tree while it is built and join the register tree after it.
 export MACRO_CLOCK_PINS = fakeram7_*/clk
-export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_CTS_TCL = $(MCF_ROOT)/flow/cts_detach.tcl
 # Repair waits for the hook, which reads the SDC again so the port budgets count from the tree.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,7 +8,7 @@ spine between the rows. The ports and registers are described in the
 Faujasite-MCF interface, and the behaviour, the floorplan and the derivation of
 every budget in the Faujasite-MCF specification.
 
-Every figure below is read from the layouts of commit bada049, from their
+Every figure below is read from the layouts of commit a52c37b, from their
 final DEFs, the hand-off written from them and the routed and sign-off
 reports of both levels.
 
@@ -249,40 +249,41 @@ with the assumed ``BUFx4_ASAP7_75t_L`` driving the pin, which puts it about
      - routed report (ps)
    * - ``clk``
      - SS
-     - 165.4 to 420.4
-     - mean 450.6, 440.0 to 457.5
+     - 170.7 to 437.4
+     - mean 462.2, 447.8 to 472.3
    * - ``clk``
      - TT
-     - 130.7 to 328.0
+     - 135.1 to 344.6
      -
    * - ``clk``
      - FF
-     - 110.9 to 275.5
+     - 113.8 to 290.4
      -
    * - ``reg_clk``
      - SS
-     - 80.7 to 94.4
-     - mean 130.0, 129.5 to 130.4
+     - 90.6 to 110.4
+     - mean 144.6, 143.8 to 145.0
    * - ``reg_clk``
      - TT
-     - 67.9 to 79.2
+     - 74.8 to 91.3
      -
    * - ``reg_clk``
      - FF
-     - 59.9 to 69.7
+     - 65.8 to 80.6
      -
 
 The routed report leaves the slices out of the top's figure. Their clock pins
-see ``clk`` at 225.1 to 235.1 ps at SS, and the slice's own tree adds 167.4 to
-229.1 ps (128.5 to 174.5 ps at TT, 106.5 to 144.3 ps at FF). The slice flops
-therefore reach the late end of the block, and the latest arrival in the
-routed report, the slice tree included, is 457.6 ps in ``u_slice5``. The top's
-Liberty views carry the insertion as clock-tree-path arcs of both clocks.
+see ``clk`` at 228.8 to 238.7 ps at SS, and the slice's own tree adds 170.6 to
+219.8 ps (129.6 to 167.7 ps at TT, 106.4 to 138.7 ps at FF). The latest
+arrival in the routed report, the slice tree included, is 472.3 ps at a
+register of ``u_merge``, so the top's own registers set the late end of the
+block. The top's Liberty views carry the insertion as clock-tree-path arcs of
+both clocks.
 
 The chip's tree must balance to this insertion. The port budgets count from
 the clock arrival at a reference register near the block's mean, which the
-hand-off check reads at 421.3 ps (``clk``) and 121.8 ps (``reg_clk``) at SS and
-at 265.4 ps and 77.5 ps at FF, with the assumed driver. A chip flop that
+hand-off check reads at 432.4 ps (``clk``) and 132.7 ps (``reg_clk``) at SS and
+at 276.9 ps and 85.9 ps at FF, with the assumed driver. A chip flop that
 exchanges data with the block must be clocked at that arrival for the budgets
 to hold.
 
@@ -414,18 +415,18 @@ grid).
    * - figure
      - value
    * - slice power on the workload
-     - 78.3 mW, 48.2 mW of it in the 17 SRAMs (typical view, an estimate)
+     - 78.4 mW, 48.2 mW of it in the 17 SRAMs (typical view, an estimate)
    * - block power
      - about 0.64 W, about 0.92 A on each rail
    * - static drop inside a slice
-     - 0.38%
+     - 0.33%
    * - static drop of the top grid
-     - 0.48% on ``VDD``, 0.53% on ``VSS``
+     - 0.53% on ``VDD``, 0.55% on ``VSS``
    * - both added
-     - 0.91% (limit 3%)
+     - 0.88% (limit 3%)
 
 The top's worst points lie on leaf clock buffers in the spine, at
-(411.0, 172.5) um on ``VDD`` and (494.9, 185.8) um on ``VSS``.
+(474.6, 173.1) um on ``VDD`` and (458.5, 170.1) um on ``VSS``.
 
 Scan
 ----
@@ -559,35 +560,35 @@ sides. The difference is the model's slack less the layout's.
    * - setup, SS
      - ``clk``
      - 329
-     - -68.4 at ``out_data[75]``
-     - 58.3
-     - -11.0 at ``out_valid``
+     - -59.8 at ``scan_out[32]``
+     - 50.7
+     - -10.0 at ``out_data[117]``
    * - setup, SS
      - ``reg_clk``
      - 60
-     - -26.4 at ``reg_rdata[4]``
-     - 16.5
-     - -10.1 at ``reg_rdata[26]``
+     - -33.8 at ``reg_rdata[29]``
+     - 23.4
+     - -10.4 at ``reg_rdata[29]``
    * - hold, FF
      - ``clk``
      - 328
-     - -25.1 at ``in_ready``
-     - 30.4
-     - -6.0 at ``in_data[12]``
+     - -32.3 at ``out_data[95]``
+     - 36.7
+     - -5.1 at ``in_data[70]``
    * - hold, FF
      - ``reg_clk``
      - 59
-     - -2.8 at ``reg_rdata[27]``
-     - 7.8
-     - +5.1 at ``reg_rdata[29]``
+     - -8.7 at ``scan_out[33]``
+     - 13.7
+     - +5.2 at ``reg_rdata[31]``
 
 At an output, the layout's slack holds a CRPR credit for the tree that the
 launching register shares with the reference register of the budget. A
-Liberty model cannot hold that credit, so it is pessimistic by up to 68 ps.
-Without the credit the two agree within 11 ps at SS and 6 ps at FF, and the
+Liberty model cannot hold that credit, so it is pessimistic by up to 60 ps.
+Without the credit the two agree within 10.4 ps at SS and 5.2 ps at FF, and the
 rest comes from the clock pin's lumped load on its driver. The model is
-optimistic only at inputs, by up to 8.7 ps on setup at the sample inputs and
-0.5 ps on hold.
+optimistic only at inputs, by up to 7.1 ps on setup at the sample inputs and
+2.8 ps on hold.
 
 Open items
 ----------
@@ -761,37 +762,37 @@ same multiplexer into the data register.
      - read (ps)
      - select (ps)
    * - 0
-     - 667.95
-     - 639.55
-     - 540.16
+     - 658.71
+     - 626.39
+     - 533.27
    * - 1
-     - 646.20
-     - 650.25
-     - 637.63
+     - 644.66
+     - 633.97
+     - 636.41
    * - 2
-     - 652.67
-     - 644.87
-     - 622.23
+     - 660.89
+     - 631.25
+     - 619.73
    * - 3
-     - 662.34
-     - 656.10
-     - 534.47
+     - 657.77
+     - 641.45
+     - 532.64
    * - 4
-     - 646.50
-     - 658.40
-     - 645.65
+     - 647.33
+     - 642.59
+     - 649.70
    * - 5
-     - 686.20
-     - 649.22
-     - 532.91
+     - 689.64
+     - 638.25
+     - 523.39
    * - 6
-     - 687.36
-     - 624.72
-     - 291.24
+     - 663.42
+     - 612.70
+     - 288.73
    * - 7
-     - 695.96
-     - 624.72
-     - 287.30
+     - 689.01
+     - 615.20
+     - 295.85
 
 The request and read columns rest on the SRAM's typical view and are
 estimates.

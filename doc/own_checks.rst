@@ -88,8 +88,9 @@ Two points differ from a level's own run:
   after reading it.
 - The port budgets count from the mean arrival of every register that the SDC
   helper finds, which in the flat netlist includes the slices' flops. Port
-  paths are therefore judged against a slightly later reference than in the
-  top's own run, and the top's run stays the judge of its ports.
+  paths are therefore judged against another reference than in the top's own
+  run (a slice flop, earlier than the top's port registers on the current
+  layouts), and the check still counts them.
 
 SLVT share
 ----------

@@ -744,9 +744,10 @@ and merge pipelines have one register stage every 172.8 um.
 Power grid
 ~~~~~~~~~~
 
-Slices carry the M1/M2 standard-cell rails, M5 straps (0.12 um at a 5.4 um
+Slices carry the M1/M2 standard-cell rails, M5 straps (0.12 um at a 2.7 um
 pitch) and M6 straps (0.288 um at a 5.4 um pitch) over cells and macros. The
-top's own rows have the same rails and straps, and the top adds M7 straps
+top's own rows have the same rails and straps (M5 at a 5.4 um pitch), and the
+top adds M7 straps
 (0.544 um at a 10.8 um pitch, ground first at 2.0 um from the core edge and
 power 0.672 um east of it) and an M8/M9 mesh (1.6 um at an
 8 um pitch). Each slice origin lies 16 strap pitches after the last, so the M7
@@ -777,11 +778,11 @@ only.
    * - bump pitch
      - 40 um per rail, so one bump of each rail for every 1,600 um2 (about 4 mW)
    * - static drop inside a slice
-     - 0.59% (share 0.5%, open)
+     - 0.33% (share 0.5%)
    * - static drop of the top grid
-     - 0.63% (share 2.5%)
+     - 0.55% (share 2.5%)
    * - both added
-     - 1.22% (limit 3%)
+     - 0.88% (limit 3%)
 
 The drop analysis takes a hardened block's current at the middle of each of
 its pin shapes. With the slice's whole M6 straps as pins, each slice's 112 mA
@@ -789,10 +790,11 @@ came out of the middle of 30 straps, and 12 of the top's 20 mV of drop lay on
 the last 5 um of M6 to that point. Pins under the straps spread the current
 over 930 boxes, as the cells draw it. The slice's worst drop lay on the rails
 of the SRAM clock buffers at the row ends beside the macros, which only one M5
-strap fed; those buffers stand 3.5 um into the row. The slice still exceeds
-its share, at the SRAMs' two-cut M5 to M6 vias and at the buffers in the
-channel between the pair 7 macros. Figures are from the
-sign-off runs of commit f0ce044; the split of the drop is in the run records.
+strap fed; those buffers stand 3.5 um into the row. At a 5.4 um strap pitch the
+slice still read 0.59%, at the SRAMs' two-cut M5 to M6 vias and at the
+buffers in the channel between the pair 7 macros, so the M5 straps stand at
+2.7 um and each SRAM clock pin has a ``BUFx8``. Figures are from the
+sign-off runs of commit a52c37b; the split of the drop is in the run records.
 
 Clock tree
 ~~~~~~~~~~
@@ -802,11 +804,11 @@ slice clock pins and the top's own root gate. Inside a slice the tree starts
 below the two root gates. The SRAM clock pins are taken off the tree while it
 is built and joined to the register tree afterwards, so they are clocked with
 the flops and not on a macro tree of their own. Tree wires are estimated and
-routed on M5 and above. The routed slice has 24 ps of skew at 227 ps of
+routed on M5 and above. The routed slice has 15 ps of skew at 232 ps of
 insertion (SS), and the flat skew of ``clk`` over every sink of the block is
 held to 100 ps by the project's own check.
 
-Hold is repaired to 22 ps inside the slice, and sign-off reads 17.4 ps at FF
+Hold is repaired to 22 ps inside the slice, and sign-off reads 14.7 ps at FF
 on the routed slice. The slice's own run times its clock pin from an ideal
 driver, while in the block the pin hangs on a leaf of the top's tree, and the
 ports' hold budgets assume the top's registers are clocked at the slice's mean
@@ -816,8 +818,9 @@ to cover that gap with about 5 ps to spare. With 22 ps the flat session
 at FF read +14.5 ps inside the slices (as the slice alone), +32 ps from a
 slice into the top, +47 ps from the top into a slice and +5.6 ps on the top's
 input ports (layouts of bada049), whose budgets count from a later reference
-in the flat netlist than in the top's own run. On the layouts of f0ce044 the
-flat worst is +6.8 ps.
+in the flat netlist than in the top's own run. On the layouts of a52c37b the
+flat session reads -6.4 ps on those input ports, the only open item, while
+every register-to-register class passes.
 
 RTL freeze
 ----------

@@ -119,3 +119,25 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 19,263 placed
      - r06
+   * - whole sign-off, recorded
+     - a52c37b
+     - ``mcf_slice``
+     - sign-off
+     - +63.4
+     - 0
+     - +14.7
+     - none
+     - 0
+     - 64,350 placed
+     - r06
+   * - whole sign-off, recorded
+     - a52c37b
+     - ``mcf``
+     - sign-off
+     - +132.7
+     - 0
+     - +13.4
+     - none
+     - 0
+     - 21,451 placed
+     - r06

@@ -69,7 +69,7 @@ Slice drop
 
 The slice's worst drop lay on the rails of the SRAM clock buffers
 (``BUFx16f``) at the row ends beside the macros, and at the SRAMs' own pins
-behind the two-cut M5 to M6 vias. Two attempts so far:
+behind the two-cut M5 to M6 vias. Three attempts:
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +84,19 @@ behind the two-cut M5 to M6 vias. Two attempts so far:
      - 0.59% (VSS 0.50%)
      - over the 0.5% share, worst at ``clkbuf_macro_16`` in the channel
        between the pair 7 macros
+   * - M5 straps of 0.12 um at 2.7 um, ``BUFx8`` SRAM clock buffers
+     - 0.33%
+     - within the share, DRC clean at both levels
 
 The 0.216 um straps take a bar-cut via onto the SRAMs' M4 pins (a pad of
 0.216 x 0.096 um) and an off-centre 0.154 um pad on the rail stacks. The
 slice's own DRC ran on 58 of its 289 windows and saw neither, but the top's
 found 6,465 markers of M4.W.3 (vertical edges of even multiples of the
 minimum width, at the SRAM pins, whose metal the top's GDS lacks) and 70 of
-M4.S.2 (24 nm from a pad to a routed M4 wire). The next grid halves the strap
-pitch, which gives the SRAMs and the rails twice the vias with the via types
-that passed before.
+M4.S.2 (24 nm from a pad to a routed M4 wire). Halving the strap pitch gives
+the SRAMs and the rails twice the vias with the via types that passed before,
+and a ``BUFx8`` draws about half the current of a ``BUFx16f`` for the one
+25 fF clock pin it drives.
 
 Two faults of the merge and the run order showed on the way:
 
@@ -140,7 +144,9 @@ path.
 Whole runs
 ----------
 
-The layouts with 0.12 um M5 straps at 5.4 um (slice and top) gave, with
+The layouts with 0.12 um M5 straps at 5.4 um (commit f0ce044) signed off at
+both levels, with the slice's drop at 0.59% over its share. The layouts of
+a52c37b (M5 straps at 2.7 um, ``BUFx8`` SRAM clock buffers) gave, with
 ``--record``::
 
     SIGNOFF PASS mcf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -150,32 +156,55 @@ The layouts with 0.12 um M5 straps at 5.4 um (slice and top) gave, with
    :header-rows: 1
 
    * - figure
-     - ``mcf_slice``
-     - ``mcf``
+     - ``mcf_slice`` f0ce044
+     - ``mcf_slice`` a52c37b
+     - ``mcf`` f0ce044
+     - ``mcf`` a52c37b
    * - setup slack, SS
      - +75.2 ps
+     - +63.4 ps
      - +162.5 ps
+     - +132.7 ps
    * - hold slack, FF
      - +17.4 ps
+     - +14.7 ps
      - +9.0 ps
+     - +13.4 ps
    * - clock skew
      - 28.1 ps
+     - 15.4 ps
      - 16.3 ps
+     - 33.9 ps
    * - power on the workload
-     - 78.4 mW (48 mW SRAM, estimate)
-     - 643 mW with the slices
+     - 78.4 mW
+     - 78.4 mW
+     - 643 mW
+     - 644 mW
    * - static drop
      - 0.59%
+     - 0.33%
      - 0.63%
+     - 0.55%
 
-``make own-checks`` on them: flat skew 45.6 ps, flat setup +75.1 ps at SS and
-hold +6.8 ps at FF (limit 0), SLVT 4.8%, idle 3.8% of the workload's cell
-power, starting utilization 52.2%, channels 4.32 um, latency 7,114 cycles on
-every beat, and the drop sum 1.22% against 3%, which fails only on the
-slice's 0.5% share (0.59%). The routed netlists of both levels were proved
-equal to the RTL (``make slice-equivalence-routed top-equivalence-routed``).
-The top's mutant run caught its bars with survivors 4, 22, 23, 90, 102 and
-109, each explained in the mutant run record.
+``make own-checks`` on them: flat skew 44.8 ps, flat setup +62.9 ps at SS,
+SLVT 4.3%, idle 3.8% of the workload's cell power, starting utilization
+52.2%, channels 4.32 um, latency 7,114 cycles on every beat, and the drop sum
+0.89% (slice 0.33%, top 0.55%), all passing. Flat hold at FF fails at
+-6.4 ps, on the top's input ports only (``in_data[24]`` to
+``u_distributor.skid_data[24]``). In the flat netlist the mean-arrival
+reference of the port budgets is a slice flop (``u_slice2``, 248 ps), 59 ps
+ahead of the top's capture register (307 ps), while the top's own run counts
+from its own registers and gives these ports +13.4 ps. Every
+register-to-register class passes flat (top to slice +74.7 ps, slice to top
++39.5 ps, inside the slices +14.8 ps, top +13.4 ps). The item stays open in
+``signoff/pending``; the next top run keeps more hold margin at its input
+registers. On f0ce044 the same check read +6.8 ps, so the margin on these
+paths is a matter of where the top's repair left them.
+
+The routed netlists of both levels were proved equal to the RTL (``make
+slice-equivalence-routed top-equivalence-routed``). The top's mutant run
+met its bars with survivors 4, 22, 23, 90, 102 and 109, each explained in the
+mutant run record.
 
 Not checked here: the DRC of windows that neither level's run drew (each run
 draws 20% of its windows), and the SRAMs' power, which rests on their

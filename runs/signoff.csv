@@ -6,19 +6,19 @@ mcf,bench_in_samples_per_kcycle,4000
 mcf,bench_latency_cycles,7114
 mcf,bench_steady_from_ns,8545.5
 mcf,bench_steady_to_ns,24928.5
-mcf,cell_area_um2,3142.02
+mcf,cell_area_um2,3297.89
 mcf,core_area_um2,15578.4
 mcf,die_area_um2,246344
 mcf,excepted_endpoints,556
 mcf,exceptions,15
-mcf,hold_slack_ns,0.008985
+mcf,hold_slack_ns,0.013364
 mcf,max_delays_ns,2.5
 mcf,period_ns,1
-mcf,power_mw,643.337
-mcf,setup_slack_ns,0.162458
-mcf,synth_cells,12883
+mcf,power_mw,643.862
+mcf,setup_slack_ns,0.132749
+mcf,synth_cells,12876
 mcf,timed_endpoints,21990
-mcf,wire_length_um,451428
+mcf,wire_length_um,452086
 mcf_slice,bench_cycles,32673
 mcf_slice,bench_idle_from_ns,442.5
 mcf_slice,bench_idle_to_ns,3442.5
@@ -26,15 +26,15 @@ mcf_slice,bench_in_samples_per_kcycle,4000
 mcf_slice,bench_latency_cycles,7114
 mcf_slice,bench_steady_from_ns,8545.5
 mcf_slice,bench_steady_to_ns,24928.5
-mcf_slice,cell_area_um2,9433.52
+mcf_slice,cell_area_um2,9469.68
 mcf_slice,core_area_um2,26239.3
 mcf_slice,die_area_um2,27657.7
 mcf_slice,excepted_endpoints,0
 mcf_slice,exceptions,2
-mcf_slice,hold_slack_ns,0.017445
+mcf_slice,hold_slack_ns,0.014726
 mcf_slice,period_ns,1
-mcf_slice,power_mw,78.3847
-mcf_slice,setup_slack_ns,0.075232
+mcf_slice,power_mw,78.4345
+mcf_slice,setup_slack_ns,0.063355
 mcf_slice,synth_cells,51869
 mcf_slice,timed_endpoints,49146
-mcf_slice,wire_length_um,452853
+mcf_slice,wire_length_um,454736

@@ -14,30 +14,32 @@ level (`mcf`).
 ## Status
 
 Figures come from the whole sign-off runs (recorded with `--record`) and the
-project's own checks on the layouts of commit f0ce044. The RTL is frozen at
+project's own checks on the layouts of commit a52c37b. The RTL is frozen at
 eb0b804. Both levels are signed off: `mcf_slice` and `mcf` each read
-**SIGNOFF PASS**. One of the project's own checks is open: the slice's share
-of the static drop (0.59% against 0.5%), listed in `signoff/pending` with its
-cause. Run records are in `runs/`.
+**SIGNOFF PASS**. One of the project's own checks is open: flat hold at FF
+reads -6.4 ps on the top's input-port paths only, where the flat netlist
+counts the port budgets from a slice flop (every register-to-register path
+passes flat). It stands in `signoff/pending` with its cause. Run records are
+in `runs/`.
 
 | target | limit | measured | verdict |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 1.0 GHz, slack >= 0 | slice +75.2 ps, top +162.5 ps | met |
-| hold at FF, each level | slack >= 0 | slice +17.4 ps, top +9.0 ps | met |
-| hold at FF, flat over both levels | slack >= 0 | +6.8 ps | met |
-| skew of clk over every sink | 100 ps | 45.6 ps | met |
+| core clock, setup at SS | 1.0 GHz, slack >= 0 | slice +63.4 ps, top +132.7 ps | met |
+| hold at FF, each level | slack >= 0 | slice +14.7 ps, top +13.4 ps | met |
+| hold at FF, flat over both levels | slack >= 0 | -6.4 ps on input ports, +13.4 ps register to register | **open** |
+| skew of clk over every sink | 100 ps | 44.8 ps | met |
 | sustained input rate | 3,990 samples per kcycle | 4,000 | met |
 | latency | D = 7,114 cycles | 7,114 on every beat | met |
 | idle over workload cell power | 15% | 3.8% | met |
-| SLVT share | 32% | 4.8% | met |
+| SLVT share | 32% | 4.3% | met |
 | starting utilization, slice | 53% | 52.2% | met |
 | channels between slices | 12 um | 4.32 um | met |
-| static IR drop per rail, each level | 3% | slice 0.59%, top 0.63% | met |
-| static IR drop, both levels added | 3% (0.5% slice, 2.5% top) | 1.22% (slice 0.59%, top 0.63%) | **open** (slice share) |
+| static IR drop per rail, each level | 3% | slice 0.33%, top 0.55% | met |
+| static IR drop, both levels added | 3% (0.5% slice, 2.5% top) | 0.89% (slice 0.33%, top 0.55%) | met |
 | outline | slice 27,700 um2, top 246,400 um2 | 27,658 um2, 246,344 um2 | met |
 | mutants caught | 85% all, 70% control | top 90%, slice 90% (all) | met |
 | coverage | 90% lines and branches | 100%, 99.8% | met |
-| slice cells | 78,000 synthesized | 51,869 synthesized, 63,922 placed | met |
+| slice cells | 78,000 synthesized | 51,869 synthesized, 64,350 placed | met |
 | DRC, LVS, routing | clean | clean at both levels | met |
 | routed netlists equal to the RTL | proved | both levels | met |
 

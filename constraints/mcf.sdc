@@ -38,13 +38,21 @@ set_load 10 [all_outputs]
 
 # SAMPLE PORTS
 source /opt/signoff/sdc.tcl
+# The flow repairs hold at the core clock's inputs against a budget shorter by port_hold_margin than
+# the one that sign-off reads (where it is 0). In the flat netlist the mean clock arrival, which the
+# budgets count from, lies among the slices' registers, about 20 ps ahead of the mean of the top's own
+# run, so an input register of the top that just meets hold alone misses it flat.
+if {![info exists port_hold_margin]} {
+  set port_hold_margin 0
+}
+set early [expr {-$port_hold_margin}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 450 [get_ports {in_valid in_data* in_first}]
-set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data* in_first}]
+set_input_delay {*}$outside -min $early [get_ports {in_valid in_data* in_first}]
 set_output_delay {*}$outside -max 450 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 set_input_delay {*}$outside -max 400 [get_ports out_ready]
-set_input_delay {*}$outside -min 0 [get_ports out_ready]
+set_input_delay {*}$outside -min $early [get_ports out_ready]
 set_output_delay {*}$outside -max 400 [get_ports {out_valid out_data* out_first}]
 set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data* out_first}]
 
@@ -59,7 +67,7 @@ set_output_delay {*}$outside -min 0 $register_outputs
 # Scan shifts at 10 ns. The flow leaves scan_en free and times these paths at the core clock, where
 # a chain end may cross the die, so they get only 100 ps outside the block.
 set_input_delay {*}[at_mean_arrival clk] -max 100 $core_scan_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $core_scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -min $early $core_scan_inputs
 set_output_delay {*}[at_mean_arrival clk] -max 100 $core_scan_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $core_scan_outputs
 set_input_delay {*}[at_mean_arrival reg_clk] -max 100 $register_scan_input

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the net that feeds the leaf whose
 # register stands nearest, among the leaves of the net it had before the tree and with the same
-# polarity. The buffer is stronger than a leaf and drives one pin, so the SRAM is clocked a little
+# polarity. The buffer (MACRO_CLOCK_BUFFER) drives one pin only, so the SRAM is clocked a little
 # ahead of the registers around it, which eases its 50 ps of hold, and the 25 fF of its clock pin
 # slows no branch of the tree.
 proc clock_leaves {net} {
@@ -91,7 +91,12 @@ source $::env(MCF_ROOT)/flow/scan_reorder.tcl
 # PORT BUDGETS
 # The SDC is read again behind the tree, so each port's budget counts from the mean arrival at the
 # registers. SDC_FILE is gone by this step, so the config passes the path as TREE_SDC_FILE.
+# PORT_HOLD_MARGIN, where a level sets it, shortens the SDC's hold budgets at its inputs for the
+# repairs that follow (the SDC says which and why); sign-off reads the budgets unshortened.
 set ::clock_tree_built 1
+if {[info exists ::env(PORT_HOLD_MARGIN)]} {
+  set ::port_hold_margin $::env(PORT_HOLD_MARGIN)
+}
 read_sdc $::env(TREE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -46,6 +46,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCF_ROOT)/flow/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# The core clock's inputs keep 25 ps more: flat, their budgets count from a mean arrival about 20 ps
+# earlier than in the top's own run (see the SDC).
+export PORT_HOLD_MARGIN = 25
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(MCF_ROOT)/flow/figures.tcl

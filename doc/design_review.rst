@@ -189,6 +189,76 @@ of work, and each stays open at release.
        boundary.
      - The order is free by design, so either row may take the new value.
      - Directed simulation only. ``bypass`` covers mid-row writes.
-   * - Mutants that survive the bench (top 4, 22 and 23, slice 12, 13 and 26).
+   * - Mutants that survive the bench (top 4, 22, 23, 90, 102 and 109, slice
+       12, 13 and 26).
      - Each changes state that no port sequence was found to reach.
      - The reasons are in the mutant run record.
+
+State at release
+----------------
+
+Each finding's fix is in the RTL frozen at eb0b804. The bench runs named
+above passed in the recorded and the release runs of commit 9307b5a, in
+sign-off's ``bench`` check on the RTL and in its ``gatesim`` check on the
+synthesized and the final netlist of ``mcf`` from three random starts and
+from all ones. The flow and its SDC were judged by the same whole runs, and
+the drop by sign-off's ``ir`` check and the project's own sum. The model's
+tests and the four-state reset check run in ``make ci`` on the same commit,
+and the reset check also ran on the final netlists (run record Release 1.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - id
+     - test or run at release
+     - state
+   * - DR1
+     - ``workload`` (latency 7,114 cycles on every beat), ``gaps``
+     - closed, passes
+   * - DR2
+     - ``regs``, the model's tests
+     - closed, passes
+   * - DR3
+     - ``drain``, ``idle``, ``core_reset``, the four-state reset check
+     - closed, passes
+   * - DR4
+     - ``edges``
+     - closed, passes
+   * - DR5
+     - ``workload`` (4,000 samples per kcycle), the tile store's slot
+       assertions
+     - closed, passes
+   * - DR6
+     - the whole sign-off runs (no unconstrained endpoint, shift mode timed
+       at SS and FF)
+     - closed, passes
+   * - DR7
+     - ``core_reset``
+     - closed, passes (the bench check on a write 0.3 ns after ``reg_ack``
+       passes by its clock phase, see Known weaknesses)
+   * - DR8
+     - ``core_reset``, the SDC's 1.5 ns bound from ``rst_n``
+     - closed, passes
+   * - DR9
+     - ``edges``, the model's tests
+     - closed, passes
+   * - DR10
+     - the cell counts of the release run
+     - closed, sign-off's ``size`` check passes
+   * - DR11
+     - sign-off's ``ir`` at both levels, the project's ``ir_sum``
+     - closed, within both shares
+   * - SR1
+     - ``drain``
+     - closed, passes
+   * - SR2
+     - ``core_reset``
+     - closed, passes (a cut ``DISP_DATA`` read returns slice 0's word, see
+       Known weaknesses)
+   * - SR3
+     - sign-off's ``gatesim`` from random and all-ones starts
+     - closed, passes
+   * - SR4
+     - ``backpressure``, the merge assertions
+     - closed, passes

@@ -8,9 +8,9 @@ spine between the rows. The ports and registers are described in the
 Faujasite-MCF interface, and the behaviour, the floorplan and the derivation of
 every budget in the Faujasite-MCF specification.
 
-Every figure below is read from the layouts of commit a52c37b, from their
-final DEFs, the hand-off written from them and the routed and sign-off
-reports of both levels.
+Every figure below is read from the layouts of commit 9307b5a, from their
+final DEFs, the hand-off written from them (``make handoff`` of a clean
+checkout) and the routed reports and whole sign-off runs of both levels.
 
 Outline and pins
 ----------------
@@ -236,9 +236,9 @@ side of ``mcf_regs``, which runs on ``reg_clk`` (100 MHz). The two clocks are
 asynchronous. The insertion delay from each clock pin is given below. The
 hand-off sessions report it from the earliest register clock pin at the early
 derate to the latest at the late derate, with no driving cell on the pin.
-The routed report gives the late arrival at the top's own registers at SS
-with the assumed ``BUFx4_ASAP7_75t_L`` driving the pin, which puts it about
-35 ps later.
+Sign-off's ``clocks`` check gives the mean arrival over the top's own
+registers with the assumed ``BUFx4_ASAP7_75t_L`` driving the pin, the mean
+that the port budgets count from.
 
 .. list-table::
    :header-rows: 1
@@ -246,44 +246,44 @@ with the assumed ``BUFx4_ASAP7_75t_L`` driving the pin, which puts it about
    * - clock
      - corner
      - hand-off views (ps)
-     - routed report (ps)
+     - sign-off mean arrival (ps)
    * - ``clk``
      - SS
-     - 170.7 to 437.4
-     - mean 462.2, 447.8 to 472.3
+     - 171.2 to 439.5
+     - 446.6
    * - ``clk``
      - TT
-     - 135.1 to 344.6
-     -
+     - 135.4 to 346.3
+     - 346.0
    * - ``clk``
      - FF
-     - 113.8 to 290.4
-     -
+     - 114.0 to 292.0
+     - 288.6
    * - ``reg_clk``
      - SS
-     - 90.6 to 110.4
-     - mean 144.6, 143.8 to 145.0
+     - 90.6 to 110.6
+     - 135.1
    * - ``reg_clk``
      - TT
-     - 74.8 to 91.3
-     -
+     - 74.8 to 91.5
+     - 103.8
    * - ``reg_clk``
      - FF
-     - 65.8 to 80.6
-     -
+     - 65.7 to 80.7
+     - 87.3
 
-The routed report leaves the slices out of the top's figure. Their clock pins
-see ``clk`` at 228.8 to 238.7 ps at SS, and the slice's own tree adds 170.6 to
-219.8 ps (129.6 to 167.7 ps at TT, 106.4 to 138.7 ps at FF). The latest
-arrival in the routed report, the slice tree included, is 472.3 ps at a
+The slices' clock pins see ``clk`` from 239.3 ps at SS (the top's routed
+report, with the assumed driver), and the slice's own tree adds 170.6 to
+219.8 ps (129.6 to 167.7 ps at TT, 106.4 to 138.7 ps at FF, from the slice's
+hand-off views). The latest arrival in the routed report is 474.3 ps at a
 register of ``u_merge``, so the top's own registers set the late end of the
 block. The top's Liberty views carry the insertion as clock-tree-path arcs of
 both clocks.
 
 The chip's tree must balance to this insertion. The port budgets count from
 the clock arrival at a reference register near the block's mean, which the
-hand-off check reads at 432.4 ps (``clk``) and 132.7 ps (``reg_clk``) at SS and
-at 276.9 ps and 85.9 ps at FF, with the assumed driver. A chip flop that
+hand-off check reads at 434.4 ps (``clk``) and 132.8 ps (``reg_clk``) at SS and
+at 278.4 ps and 85.9 ps at FF, with the assumed driver. A chip flop that
 exchanges data with the block must be clocked at that arrival for the budgets
 to hold.
 
@@ -365,6 +365,13 @@ reset pins are bounded in the SDC rather than budgeted (see Clocks and
 resets). ``reg_wdata`` bits 7:6 and 31:16 are read by nothing, since no
 register defines them.
 
+The block's own flow repairs hold at the ``clk`` inputs (the sample inputs,
+``out_ready`` and the core scan inputs) against minimum budgets 25 ps shorter
+than those above, since in a flat run of the block the mean arrival lies
+about 20 ps earlier, among the slices' registers (Faujasite-MCF
+specification, Clock tree). A chip that times the block flat can therefore
+expect the budgets above to hold at these inputs.
+
 The hand-off views are written without driving cells, because a model would
 count the clock's driver into every arc, so the chip times its own drivers.
 The register handshake crosses between the clocks inside the block under
@@ -421,12 +428,12 @@ grid).
    * - static drop inside a slice
      - 0.33%
    * - static drop of the top grid
-     - 0.53% on ``VDD``, 0.55% on ``VSS``
+     - 0.54% on ``VDD``, 0.56% on ``VSS``
    * - both added
-     - 0.88% (limit 3%)
+     - 0.89% (limit 3%)
 
 The top's worst points lie on leaf clock buffers in the spine, at
-(474.6, 173.1) um on ``VDD`` and (458.5, 170.1) um on ``VSS``.
+(37.0, 177.4) um on ``VDD`` and (474.6, 172.8) um on ``VSS``.
 
 Scan
 ----
@@ -560,41 +567,42 @@ sides. The difference is the model's slack less the layout's.
    * - setup, SS
      - ``clk``
      - 329
-     - -59.8 at ``scan_out[32]``
-     - 50.7
-     - -10.0 at ``out_data[117]``
+     - -60.0 at ``scan_out[32]``
+     - 50.9
+     - -10.0 at ``out_data[99]``
    * - setup, SS
      - ``reg_clk``
      - 60
-     - -33.8 at ``reg_rdata[29]``
-     - 23.4
-     - -10.4 at ``reg_rdata[29]``
+     - -30.5 at ``reg_rdata[6]``
+     - 20.4
+     - -10.5 at ``reg_rdata[31]``
    * - hold, FF
      - ``clk``
      - 328
-     - -32.3 at ``out_data[95]``
-     - 36.7
-     - -5.1 at ``in_data[70]``
+     - -32.3 at ``out_data[119]``
+     - 36.8
+     - -5.1 at ``in_data[26]``
    * - hold, FF
      - ``reg_clk``
      - 59
-     - -8.7 at ``scan_out[33]``
+     - -8.8 at ``reg_ack``
      - 13.7
-     - +5.2 at ``reg_rdata[31]``
+     - +5.2 at ``reg_rdata[29]``
 
 At an output, the layout's slack holds a CRPR credit for the tree that the
 launching register shares with the reference register of the budget. A
 Liberty model cannot hold that credit, so it is pessimistic by up to 60 ps.
-Without the credit the two agree within 10.4 ps at SS and 5.2 ps at FF, and the
+Without the credit the two agree within 10.5 ps at SS and 5.2 ps at FF, and the
 rest comes from the clock pin's lumped load on its driver. The model is
-optimistic only at inputs, by up to 7.1 ps on setup at the sample inputs and
-2.8 ps on hold.
+optimistic only at inputs, by up to 7.0 ps on setup at the sample inputs and
+3.5 ps on hold (``scan_in[8]``). These figures are from ``make handoff`` on a
+clean checkout of 9307b5a.
 
 Open items
 ----------
 
 The design's functional weaknesses are listed in the Design review, Known
-weaknesses. None breaks a requirement, and all stay open at release. Six
+weaknesses. None breaks a requirement, and all stay open at release. Nine
 mutants survive the bench, and the reasons are in the run records Mutants of
 the top-level bench and Mutants of the slice's own run.
 
@@ -619,6 +627,19 @@ the top-level bench and Mutants of the slice's own run.
      - 23
      - map-back issue start on slot 7 stuck at 1 (slice 2)
      - the output buffer is full whenever the extra start could happen
+   * - ``mcf``
+     - 90
+     - divider count bit 0 inverted in the decrement (slice 1)
+     - the divider steps on, but each quotient is used after four steps
+   * - ``mcf``
+     - 102
+     - ingest request grant reads the data request as 0 (slice 5)
+     - the extra read of the same address returns after the acknowledge,
+       and the register block takes only the first capture
+   * - ``mcf``
+     - 109
+     - distributor ``bc_last`` updated in every cycle, not only on a pop
+     - it differs only in cycles without ``bc_valid``, where nothing reads it
    * - ``mcf_slice``
      - 12
      - always-on gate's test enable stuck at 1

@@ -780,9 +780,9 @@ only.
    * - static drop inside a slice
      - 0.33% (share 0.5%)
    * - static drop of the top grid
-     - 0.55% (share 2.5%)
+     - 0.56% (share 2.5%)
    * - both added
-     - 0.88% (limit 3%)
+     - 0.89% (limit 3%)
 
 The drop analysis takes a hardened block's current at the middle of each of
 its pin shapes. With the slice's whole M6 straps as pins, each slice's 112 mA
@@ -793,8 +793,9 @@ of the SRAM clock buffers at the row ends beside the macros, which only one M5
 strap fed; those buffers stand 3.5 um into the row. At a 5.4 um strap pitch the
 slice still read 0.59%, at the SRAMs' two-cut M5 to M6 vias and at the
 buffers in the channel between the pair 7 macros, so the M5 straps stand at
-2.7 um and each SRAM clock pin has a ``BUFx8``. Figures are from the
-sign-off runs of commit a52c37b; the split of the drop is in the run records.
+2.7 um and each SRAM clock pin has a ``BUFx8``. Figures are from the whole
+sign-off runs of commit 9307b5a (the slice's layout is the same as at
+a52c37b, where the split of the drop in the run records was made).
 
 Clock tree
 ~~~~~~~~~~
@@ -817,10 +818,19 @@ levels were timed flat (those paths were not kept), so the margin was raised
 to cover that gap with about 5 ps to spare. With 22 ps the flat session
 at FF read +14.5 ps inside the slices (as the slice alone), +32 ps from a
 slice into the top, +47 ps from the top into a slice and +5.6 ps on the top's
-input ports (layouts of bada049), whose budgets count from a later reference
-in the flat netlist than in the top's own run. On the layouts of a52c37b the
-flat session reads -6.4 ps on those input ports, the only open item, while
-every register-to-register class passes.
+input ports (layouts of bada049). The input ports read lowest because their
+budgets count from the register nearest the mean clock arrival, and in the
+flat netlist that mean lies among the slices' registers, which are most of the
+sinks and are clocked earlier than the top's own: at FF the reference was a
+slice flop at 248 ps and the capture register 308 ps, about 20 ps more than
+in the top's own run. On the layouts of a52c37b the flat session read -6.4 ps
+there while every register-to-register class passed. The top therefore
+repairs hold at its core-clock inputs (``in_valid``, ``in_data``,
+``in_first``, ``out_ready`` and the core scan inputs) against budgets 25 ps
+shorter than sign-off's (the flow's ``PORT_HOLD_MARGIN``, which the SDC reads
+as ``port_hold_margin``), and keeps 10 ps at its other endpoints. On the
+layouts of 9307b5a the flat session reads +12.7 ps at FF in both modes, and
+the top's own run +12.7 ps.
 
 RTL freeze
 ----------

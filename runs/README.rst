@@ -141,3 +141,47 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 21,451 placed
      - r06
+   * - clean ``make signoff``, recorded
+     - 9307b5a
+     - ``mcf_slice``
+     - sign-off
+     - +63.4
+     - 0
+     - +14.7
+     - none
+     - 0
+     - 64,350 placed
+     - r07
+   * - clean ``make signoff``, recorded
+     - 9307b5a
+     - ``mcf``
+     - sign-off
+     - +129.8
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,173 placed
+     - r07
+   * - release run
+     - 9307b5a
+     - ``mcf_slice``
+     - sign-off, release bars
+     - +63.4
+     - 0
+     - +14.7
+     - none
+     - 0
+     - 64,350 placed
+     - r07
+   * - release run
+     - 9307b5a
+     - ``mcf``
+     - sign-off, release bars
+     - +129.8
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,173 placed
+     - r07

@@ -136,7 +136,9 @@ netlists, the slices' SPEF by path, FF, func) on the layouts of bada049
 
 The port paths read lowest because their budgets count from the mean clock
 arrival, which in the flat netlist includes the slices' flops and so lies
-later than in the top's own run. The earlier run's -7.2 ps paths were not
+earlier than in the top's own run (an earlier version of this record said
+later, but the a52c37b paths below show the reference ahead of the capture
+register). The earlier run's -7.2 ps paths were not
 kept. The class split above came from a scratch session of the timer on the
 flat netlist and is not part of the own check, which reports only the worst
 path.

@@ -6,19 +6,19 @@ mcf,bench_in_samples_per_kcycle,4000
 mcf,bench_latency_cycles,7114
 mcf,bench_steady_from_ns,8545.5
 mcf,bench_steady_to_ns,24928.5
-mcf,cell_area_um2,3297.89
+mcf,cell_area_um2,3352.85
 mcf,core_area_um2,15578.4
 mcf,die_area_um2,246344
 mcf,excepted_endpoints,556
 mcf,exceptions,15
-mcf,hold_slack_ns,0.013364
+mcf,hold_slack_ns,0.012708
 mcf,max_delays_ns,2.5
 mcf,period_ns,1
-mcf,power_mw,643.862
-mcf,setup_slack_ns,0.132749
+mcf,power_mw,644.018
+mcf,setup_slack_ns,0.129805
 mcf,synth_cells,12876
 mcf,timed_endpoints,21990
-mcf,wire_length_um,452086
+mcf,wire_length_um,452733
 mcf_slice,bench_cycles,32673
 mcf_slice,bench_idle_from_ns,442.5
 mcf_slice,bench_idle_to_ns,3442.5

@@ -54,7 +54,10 @@ design review and the integration notes. None breaks a requirement.
 
 ## Release 1.0
 
-Release 1.0 is commit 9307b5a. From a clean checkout of it:
+Release 1.0 is commit 9307b5a, and its layouts give every figure above. The
+release runs were started by hand in that checkout, with the two commands
+that `make release` (added in 69737b9) now holds. From a clean checkout of a
+later commit the steps are:
 
     make signoff SIGNOFF_FLAGS=--record   # both levels to GDS, sign-off, own checks, equivalence
     make release                          # the release runs of both levels

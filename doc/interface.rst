@@ -158,10 +158,11 @@ core domain and is reset by ``rst_n``.
    * - 0x02
      - ``STATUS``
      - RO
-     - 0x00000001
+     - 0x00000005
      - [0] ``IDLE`` (``dist_active`` low, which leaves no row partly received
        and no tick to issue, though beats may still wait in the output
-       buffer), [1] ``FRAME_ERROR`` (sticky)
+       buffer), [1] ``FRAME_ERROR`` (sticky), [2] ``DRAINED`` (``IDLE``, and
+       no beat is left inside the block, the output buffer included)
    * - 0x03
      - ``ROWS_IN``
      - RO
@@ -189,6 +190,13 @@ core domain and is reset by ``rst_n``.
      - filtered displacement word of block ``addr[4]``, frame ``addr[3:0]`` of
        the slice and row that ``DISP_SELECT`` names
 
+``DRAINED`` reads 0 from the first tick of a tile row until every beat of
+that row has left the block. It rises together with ``IDLE``, or at most 8
+``clk`` cycles after the last output beat is transferred if that comes later,
+so software that waits for the stream to leave polls ``DRAINED``. The clock
+gating follows ``IDLE`` alone. Release 1.0 has no ``DRAINED`` bit, and its
+``STATUS`` reads 0 in bit 2.
+
 Mode bits take effect at beat 0 of the next tile row. ``TILE_ROWS`` is compared
 at each tile row boundary: the row index returns to 0 when it reaches R.
 
@@ -215,16 +223,28 @@ outcomes, because the register port is asynchronous to ``clk``.
        again after the reset. ``reg_ack`` may rise during the reset, and the
        next access then waits until the write has been applied again.
    * - ``rst_n`` asserted after a write was acknowledged
-     - the reset clears the register. Within one ``clk`` cycle of ``reg_ack``
-       rising the order is free, and the write may be applied again instead.
+     - the write is applied again after the reset if ``rst_n`` falls before
+       the first rising edge of ``clk`` that follows the ``reg_clk`` edge at
+       which ``reg_ack`` rises. If it falls at that ``clk`` edge or later,
+       the reset clears the register. Software cannot see ``clk``, so for it
+       the order is free within one ``clk`` cycle of ``reg_ack`` rising.
    * - register read under way when ``rst_n`` is asserted
      - returns the value from before the reset if the core side had already
        read it, otherwise the value after the reset. ``reg_ack`` may rise
        during the reset.
-   * - ``DISP_DATA`` read under way or raised during ``rst_n``
+   * - ``DISP_DATA`` read under way when ``rst_n`` is asserted
      - a read that the slice had not answered is issued again after the reset
-       with ``DISP_SELECT`` at its reset value, so it returns the word of
-       slice 0, row 0. The store contents are kept.
+       to the slice and row that ``DISP_SELECT`` named when the read was
+       raised, and returns that word. The select is taken when the request
+       reaches the core side, within three ``reg_clk`` cycles of ``reg_req``
+       rising. If ``rst_n`` is asserted within those three cycles the order
+       is free, and the read may use the reset value of ``DISP_SELECT``
+       instead. The store contents are kept. In release 1.0 the read issued
+       again used ``DISP_SELECT`` at its reset value, so it returned the word
+       of slice 0, row 0.
+   * - ``DISP_DATA`` read raised during ``rst_n``
+     - the read waits for the end of the reset and uses ``DISP_SELECT`` at
+       its reset value, so it returns the word of slice 0, row 0
    * - input or output beat and ``rst_n``
      - no beat is transferred while ``rst_n`` is asserted. Beats in flight are
        lost, and the next accepted beat is beat 0 of tile row 0, on side A.
@@ -250,7 +270,7 @@ outcomes, because the register port is asynchronous to ``clk``.
      - the request opens the slice's clock, and the read completes as usual
    * - ``DISP_SELECT`` write and a ``DISP_DATA`` read
      - they never meet. The read uses ``DISP_SELECT`` as it stands when the
-       read is issued to the slice.
+       request reaches the core side.
    * - ``CONTROL`` write around beat 0 of a tile row
      - a write acknowledged before beat 0 is transferred applies to that row.
        For a write still under way at that moment the order is free, and it
@@ -277,4 +297,6 @@ outcomes, because the register port is asynchronous to ``clk``.
        falls, and it rises again the cycle after the fill resumes.
    * - ``out_ready`` low after the last tick of a stream
      - ``STATUS.IDLE`` reads 1 and ``in_ready`` is low about 32 cycles after
-       the last tick, while up to 16 beats still wait for ``out_ready``
+       the last tick, while up to 16 beats still wait for ``out_ready``.
+       ``STATUS.DRAINED`` reads 0 until the last of them has been
+       transferred, and 1 from at most 8 cycles after that

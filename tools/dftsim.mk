@@ -71,7 +71,10 @@ DFT_OUT ?= $(DFT_BUILD)
 $(DFT_OUT)/mcf_slice/scan_chains.svh: $(DFT_FLOW)/mcf_slice/logs/asap7/mcf_slice/base/3_3_place_gp.log $(DFT_ROOT)/scripts/dft_chains.py
 	$(PYTHON) $(DFT_ROOT)/scripts/dft_chains.py mcf_slice --report $< --output $@
 
-$(DFT_OUT)/mcf/scan_chains.svh: $(DFT_FLOW)/mcf/logs/asap7/mcf/base/3_3_place_gp.log \
+# The top's chains come from its stitch report, or from the report of a later stage that changed them.
+DFT_TOP_STITCH ?= $(DFT_FLOW)/mcf/logs/asap7/mcf/base/3_3_place_gp.log
+
+$(DFT_OUT)/mcf/scan_chains.svh: $(DFT_TOP_STITCH) \
                                  $(DFT_FLOW)/mcf_slice/logs/asap7/mcf_slice/base/3_3_place_gp.log $(DFT_ROOT)/scripts/dft_chains.py
 	$(PYTHON) $(DFT_ROOT)/scripts/dft_chains.py mcf --report $< --slice-report $(word 2,$^) --output $@
 

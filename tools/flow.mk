@@ -38,18 +38,20 @@ endef
 EQCHECK_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
                       $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 
-# $(call equivalence,LEVEL,LIBS,CLOCKS,JOB_LINES,DATABASE,FOLDER) proves the netlist of a level's DATABASE
-# (3_place.odb or 6_final.odb) against its synthesized RTL in build/flow/LEVEL/FOLDER; LIBS are the views
-# of its hardened blocks.
+# $(call equivalence,LEVEL,LIBS,CLOCKS,JOB_LINES,DATABASE,FOLDER[,VARIANT,SYNTH]) proves the netlist of a
+# level's DATABASE (3_place.odb or 6_final.odb) against its synthesized RTL in build/flow/LEVEL/FOLDER;
+# LIBS are the views of its hardened blocks. VARIANT (default base) is the flow variant of the
+# database, and SYNTH (default build/flow/LEVEL/synth) the synthesis whose sources and hints it reads.
+eq_synth = $(if $(8),$(8),$(FLOW_BUILD)/$(1)/synth)
 define equivalence
 	rm -rf $(realpath $(FLOW_BUILD))/$(1)/$(6) && mkdir -p $(realpath $(FLOW_BUILD))/$(1)/$(6)/in
-	cd $(realpath $(FLOW_BUILD))/$(1)/$(6) && RESULTS=$(realpath $(FLOW_BUILD))/$(1)/results/asap7/$(1)/base \
+	cd $(realpath $(FLOW_BUILD))/$(1)/$(6) && RESULTS=$(realpath $(FLOW_BUILD))/$(1)/results/asap7/$(1)/$(if $(7),$(7),base) \
 	  STAGE_DB=$(5) NETLIST=in/placed.v $(pnr_run) $(MCF_ROOT)/flow/netlist.tcl > netlist.log 2>&1
-	cp -r $(FLOW_BUILD)/$(1)/synth/stages $(realpath $(FLOW_BUILD))/$(1)/$(6)/in/stages
+	cp -r $(eq_synth)/stages $(realpath $(FLOW_BUILD))/$(1)/$(6)/in/stages
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQCHECK_LIBS) $(2)) \
 	  --remove-port scan_out \
 	  -o $(realpath $(FLOW_BUILD))/$(1)/$(6)/in/ref.v --findings $(realpath $(FLOW_BUILD))/$(1)/$(6)/findings.txt \
-	  $$(cat $(FLOW_BUILD)/$(1)/synth/sources.f) > $(realpath $(FLOW_BUILD))/$(1)/$(6)/ref.log 2>&1
+	  $$(cat $(eq_synth)/sources.f) > $(realpath $(FLOW_BUILD))/$(1)/$(6)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/placed.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \

@@ -9,7 +9,6 @@ all: ci
 
 include flow/flow.mk
 include flow/handoff.mk
-include flow/eco.mk
 include scripts/checks.mk
 include tools/dftsim.mk
 

@@ -11,11 +11,33 @@ synth = "build/eco/mcf_eco1/synth/mcf.v"
 def = "build/flow/mcf/results/asap7/mcf/eco1/6_final.def"
 gds = "build/flow/mcf/results/asap7/mcf/eco1/6_final.gds"
 
+# The routed 1.0 top is the start. The ten gates that only the changed register inputs read are
+# removed, as the cone script predicts from synthesis and the ECO stage's log lists them, and the
+# seven new flops join the clock tree. Cells that the ECO adds are named eco1_*.
 [frozen]
 start = "build/flow/mcf/results/asap7/mcf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*"]
-reason = "the ECO adds the cells named eco1_*"
+except = ["_15578_", "_15579_", "_15580_", "_15581_", "_17344_", "_17345_", "_17346_", "_22247_", "_22249_",
+          "_22251_", "u_regs.access_select*", "u_regs.drained_q*"]
+reason = "the ECO removes the old next-state gates of the changed registers and adds seven flops to the clock tree"
+
+# ECO size, from the synthesized patch: 30 gates and 7 flops, 10 gates left unread, 172 pins on
+# the added cells (derived in the specification, Register-port ECO).
+[[goal]]
+figure = "cells_added"
+max = 46
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 200
 
 [power]
 workload = "test=$power_run"

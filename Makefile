@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all model-test cases bench bench-slice function ci ci-slice-place ci-layout-check ci-slice-equiv \
+.PHONY: all model-test cases bench bench-slice function eco-bench eco-function ci ci-slice-place ci-layout-check ci-slice-equiv \
         ci-slice-early ci-top-early ci-dft ci-selftest ci-placed-selftest ci-feed-selftest clean
 
 all: ci
@@ -28,6 +28,14 @@ bench-slice:
 
 function:
 	$(SIGNOFF) run signoff/mcf.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function-mcf
+
+# The ECO's bench runs on the patched copy of the RTL and bench.
+eco-bench: eco-sources
+	$(SIGNOFF) run signoff/mcf_eco1.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_eco1
+
+eco-function: eco-sources
+	$(SIGNOFF) run signoff/mcf_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out build/signoff/function-mcf_eco1
 
 # CONTINUOUS INTEGRATION
 # The slice runs through placement, with its legality, macros and supplies checked, its netlist

@@ -838,3 +838,60 @@ RTL freeze
 The RTL is frozen at commit eb0b804, after the first whole sign-off runs
 asked for no further change of it. A later RTL change needs a reason from a
 report, a review or a failing test.
+
+Register-port ECO
+-----------------
+
+Release 1.1 changes three outcomes at the register port, as listed under
+Known weaknesses in the design review. A ``DISP_DATA`` read that a core reset
+cuts is issued again to the slice and row that ``DISP_SELECT`` named when the
+read arrived, ``STATUS`` gains ``DRAINED``, and the bench checks a write that
+meets a core reset at both phases of the deciding ``clk`` edge. The interface
+gives the new outcomes. Only the top's register port and distributor change,
+and the slices keep their release 1.0 layout, LEF and views.
+
+The change is made as an ECO on the routed 1.0 top, so ``rtl/`` and ``tb/``
+stay as frozen and ``make`` still builds release 1.0. The patches in
+``eco/mcf_eco1/`` are applied to a copy, which is synthesized with the 1.0
+script and constraints. The cone script then compares the two netlists
+register input by register input. Two inputs are taken as equal when their
+cones read the same registers and ports and give the same value on 5,120
+random patterns (a fifth of them with each source biased towards 1 or 0, so
+that wide decodes still toggle). Synthesis restructures some logic that the
+patch does not touch, so a structural comparison would have marked 1,466
+inputs as changed where 14 are. The routed-netlist equivalence proof then
+covers whatever the patterns could have missed.
+
+The new cones are built in a copy of the routed database. A node of a new
+cone that equals a net of the 1.0 netlist, driven by the same gate in the
+layout, is taken from there instead of being built again. Each new cell
+replaces the run of fill cells nearest the mean of the pins that it connects,
+so no other cell moves. A new flop is made as the scan twin, takes the clock
+leaf of its nearest peer register and is linked into that peer's chain right
+behind it. Every net whose pins changed loses its wires and is routed again
+incrementally, and the gaps are filled.
+
+The ECO's own limits are goals on sign-off's frozen figures, set from the
+synthesized patch before the first ECO sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - 46 at most
+     - 30 gates and 7 flops in the new cones, plus a quarter for hold or
+       slew buffers on the new paths
+   * - ``cells_removed``
+     - 10 at most
+     - the gates of the 1.0 netlist that only the changed inputs read
+   * - ``cells_moved``
+     - 0
+     - every cell of the start is held
+   * - ``nets_rerouted``
+     - 200 at most
+     - a net is routed again only where it reaches a pin of an added or
+       removed cell, 172 pins on the added cells and about 3 on each removed
+       gate

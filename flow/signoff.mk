@@ -5,24 +5,31 @@ SIGNOFF_OUT = $(MCF_ROOT)/build/signoff
 SIGNOFF_FLAGS ?=
 
 # SIGN-OFF
-# Every level is built to its GDS first, the ECO stage included, and only the stages whose inputs
-# changed run again. A failed check does not stop those after it, but fails the target. The runs sit
-# on lines of their own, without $(MAKE), so make -n only prints them.
-.PHONY: layouts signoff release signoff-work-slice signoff-work-top
+# Every level is built to its GDS first, the routed-layout repair and the functional ECO of the top
+# included, and only the stages whose inputs changed run again. The 1.0 top and its ECO are signed
+# off side by side, each with the own checks. A failed check does not stop those after it, but fails
+# the target. The runs sit on lines of their own, without $(MAKE), so make -n only prints them.
+.PHONY: layouts signoff release signoff-work-slice signoff-work-top signoff-work-eco
 
-layouts: slice-gds slice-views top-gds
+layouts: slice-gds slice-views top-gds eco-layouts
 
-signoff: layouts
+SIGNOFF_STEPS = mcf_slice mcf mcf_eco1 own_checks own_checks_eco1 equivalence eco_dft
+
+signoff: layouts eco-sources
 	mkdir -p $(SIGNOFF_OUT)
 	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mcf_slice; \
 	  echo $$? > $(SIGNOFF_OUT)/status_mcf_slice
 	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mcf; \
 	  echo $$? > $(SIGNOFF_OUT)/status_mcf
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/mcf_eco1; \
+	  echo $$? > $(SIGNOFF_OUT)/status_mcf_eco1
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks
-	-$(MAKE) --no-print-directory -C $(MCF_ROOT) slice-equivalence-routed top-equivalence-routed; \
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) own-checks TOP_CONFIG=mcf_eco1 MEASURE=$(MCF_ROOT)/build/measure/mcf_eco1; \
+	  echo $$? > $(SIGNOFF_OUT)/status_own_checks_eco1
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) slice-equivalence-routed top-equivalence-routed eco-equivalence-routed; \
 	  echo $$? > $(SIGNOFF_OUT)/status_equivalence
-	@cat $(SIGNOFF_OUT)/status_mcf_slice $(SIGNOFF_OUT)/status_mcf $(SIGNOFF_OUT)/status_own_checks \
-	  $(SIGNOFF_OUT)/status_equivalence \
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco-dft; echo $$? > $(SIGNOFF_OUT)/status_eco_dft
+	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(SIGNOFF_STEPS)) \
 	  | grep -qvx 0 && { echo "signoff: a level or an own check failed"; exit 1; } || echo "signoff: all passed"
 
 # RELEASE
@@ -32,6 +39,7 @@ signoff: layouts
 release:
 	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-mcf_slice
 	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-mcf
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_eco1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-mcf_eco1
 
 # The checks of a routed layout that matter between runs, without function and decks.
 WORK_CHECKS = slack,electrical,clocks,placement,routing,macros,grid
@@ -42,3 +50,6 @@ signoff-work-slice: slice-gds
 
 signoff-work-top: top-gds
 	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml --only $(WORK_CHECKS) --out build/signoff/work-top -j $(SIGNOFF_JOBS)
+
+signoff-work-eco: eco-layouts eco-sources
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_eco1.toml --only $(WORK_CHECKS) --out build/signoff/work-eco -j $(SIGNOFF_JOBS)

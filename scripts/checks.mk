@@ -7,7 +7,9 @@ MEASURE ?= $(CHECKS_ROOT)/build/measure
 SIGNOFF_RUNS ?= $(CHECKS_ROOT)/build/signoff
 CHECK_CASES := $(CHECKS_ROOT)/tests/cases/checks
 SELFTEST := $(MEASURE)/selftest
-TOP_RUN := $(SIGNOFF_RUNS)/mcf
+# The top's configuration: mcf for the 1.0 layout, mcf_eco1 for the ECO database.
+TOP_CONFIG ?= mcf
+TOP_RUN := $(SIGNOFF_RUNS)/$(TOP_CONFIG)
 BLOCK_RUN := $(SIGNOFF_RUNS)/mcf_slice
 
 OWN_CHECKS := flat_timing slvt_share idle_power_ratio ir_sum floorplan_targets latency
@@ -56,15 +58,15 @@ flat-sessions:
 idle_run = $(SIGNOFF) run signoff/$(1).toml --only power -j 4 -D power_run=idle -D power_window=idle \
   --out $(MEASURE)/idle/$(1) > $(MEASURE)/idle/$(1).log 2>&1
 
-idle-power: $(MEASURE)/idle/mcf_slice/report.json $(MEASURE)/idle/mcf/report.json
+idle-power: $(MEASURE)/idle/mcf_slice/report.json $(MEASURE)/idle/$(TOP_CONFIG)/report.json
 
 $(MEASURE)/idle/mcf_slice/report.json: $(wildcard $(BLOCK_RUN)/report.json)
 	@mkdir -p $(MEASURE)/idle
 	-cd $(CHECKS_ROOT) && $(call idle_run,mcf_slice)
 
-$(MEASURE)/idle/mcf/report.json: $(wildcard $(TOP_RUN)/report.json)
+$(MEASURE)/idle/$(TOP_CONFIG)/report.json: $(wildcard $(TOP_RUN)/report.json)
 	@mkdir -p $(MEASURE)/idle
-	-cd $(CHECKS_ROOT) && $(call idle_run,mcf)
+	-cd $(CHECKS_ROOT) && $(call idle_run,$(TOP_CONFIG))
 
 # CHECKS
 measure = $(PYTHON) $(CHECKS_ROOT)/scripts/measure_$(1).py
@@ -73,7 +75,7 @@ own_slvt_share = $(call measure,slvt_share) --top $(TOP_RUN)/layout/final.v \
   --block $(BLOCK_RUN)/layout/final.v --out $(MEASURE)/slvt_share.json
 own_idle_power_ratio = $(call measure,idle_power_ratio) \
   --top-workload $(TOP_RUN)/report.json --block-workload $(BLOCK_RUN)/report.json \
-  --top-idle $(MEASURE)/idle/mcf/report.json --block-idle $(MEASURE)/idle/mcf_slice/report.json \
+  --top-idle $(MEASURE)/idle/$(TOP_CONFIG)/report.json --block-idle $(MEASURE)/idle/mcf_slice/report.json \
   --out $(MEASURE)/idle_power_ratio.json
 own_ir_sum = $(call measure,ir_sum) --top $(TOP_RUN)/report.json --block $(BLOCK_RUN)/report.json \
   --out $(MEASURE)/ir_sum.json

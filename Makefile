@@ -2,8 +2,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all model-test cases bench bench-slice function eco-bench eco-function ci ci-slice-place ci-layout-check ci-slice-equiv \
-        ci-slice-early ci-top-early ci-dft ci-selftest ci-placed-selftest ci-feed-selftest clean
+.PHONY: all model-test cases bench bench-slice function eco-bench eco-function ci ci-slice-place ci-layout-check \
+        ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft ci-selftest ci-placed-selftest \
+        ci-feed-selftest ci-sources-selftest clean
 
 all: ci
 
@@ -59,6 +60,16 @@ ci-slice-early: slice-place
 ci-top-early: top-place
 	$(SIGNOFF) run signoff/mcf.toml --early $(TOP_BUILD)/place/mcf.def -j $(JOBS) --out build/signoff/early-mcf
 
+# The feed points of both top configurations are the script's output pasted in, so they must equal a
+# fresh run of the script on this floorplan.
+ci-top-sources: top-floorplan
+	rm -rf build/ci/sources && mkdir -p build/ci/sources
+	RESULTS=$(mcf_RESULTS) BUMPS=$(TOP_BUILD)/floorplan/bumps.tcl SOURCES=build/ci/sources/power_sources.toml \
+	  $(pnr_run) $(MCF_ROOT)/flow/power_sources.tcl > build/ci/sources/power_sources.log 2>&1 \
+	  || (tail -20 build/ci/sources/power_sources.log; false)
+	$(PYTHON) scripts/check_layout.py mcf --plan $(TOP_BUILD)/floorplan/floorplan.json \
+	  --sources build/ci/sources/power_sources.toml --config signoff/mcf.toml --config signoff/mcf_eco1.toml
+
 ci-dft: reset-x-rtl scan-shift-slice
 
 # The placed checks must fail on a layout with a macro moved out of the core and a supply pin cut.
@@ -79,7 +90,20 @@ ci-feed-selftest: top-floorplan
 	else grep -q "has no M7 strap of its net" build/selftest/feed/check.log \
 	  && echo "feed check fails on the shifted slice, as it must"; fi
 
-ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest
+# The feed-point comparison must fail on a list with one point moved.
+ci-sources-selftest: top-floorplan
+	rm -rf build/selftest/sources && mkdir -p build/selftest/sources
+	RESULTS=$(mcf_RESULTS) BUMPS=$(TOP_BUILD)/floorplan/bumps.tcl SOURCES=build/selftest/sources/power_sources.toml \
+	  $(pnr_run) $(MCF_ROOT)/flow/power_sources.tcl > build/selftest/sources/power_sources.log 2>&1 \
+	  || (tail -20 build/selftest/sources/power_sources.log; false)
+	if $(PYTHON) scripts/check_layout.py mcf --plan $(TOP_BUILD)/floorplan/floorplan.json \
+	  --sources build/selftest/sources/power_sources.toml --config tests/cases/checks/sources_moved/mcf.toml \
+	  > build/selftest/sources/check.log 2>&1; then echo "feed-point comparison passed a moved point"; false; \
+	else grep -q "sources.VDD of .* 1 missing and 1 extra .* first missing M9 (344.160, 180.000)" \
+	  build/selftest/sources/check.log && test $$(grep -c "^FAIL" build/selftest/sources/check.log) -eq 1 \
+	  && echo "feed-point comparison fails on the moved point, as it must"; fi
+
+ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest
 
 clean:
 	rm -rf build/*

@@ -398,9 +398,10 @@ and ``VSS`` arrays offset by 20 um both ways and 16 um pads:
 
 Two M9 straps of the bump's net lie under each pad. The analysis feeds each of
 them at three points, at the pad's centre and 6 um either side, which gives
-918 feed points on ``VDD`` and 816 on ``VSS`` (``flow/power_sources.tcl``
-writes them for the sign-off configuration). A chip bump plan that differs
-from this one needs the top's drop run again with its own feed points.
+918 feed points on ``VDD`` and 816 on ``VSS``. ``flow/power_sources.tcl``
+writes them from the bump plan and the floorplan, and CI fails when the lists
+in the sign-off configurations differ from its output. A chip bump plan that
+differs from this one needs the top's drop run again with its own feed points.
 
 Each slice's supply pins are boxes on its M6 straps under the top's M7 straps
 of the same net, 480 on ``VDD`` and 450 on ``VSS``, each 0.544 x 0.288 um on
@@ -434,6 +435,70 @@ grid).
 
 The top's worst points lie on leaf clock buffers in the spine, at
 (37.0, 177.4) um on ``VDD`` and (474.6, 172.8) um on ``VSS``.
+
+Coarser bump plans
+~~~~~~~~~~~~~~~~~~
+
+A chip with a coarser bump array can keep the form of the plan above and
+change only the pitch p. The ``VDD`` bumps then lie at (p/2 + pi, p/2 + pj) um
+and the ``VSS`` bumps at (p + pi, p + pj) um. Each pad keeps two straps of its
+net at the same offsets only when p is 8 um more than a multiple of 16 um
+(40, 56, 72, 88, 104 um and so on). We ran the top's drop check at three such
+pitches on the signed-off layout, each fed at the points that the feed-point
+script writes for its plan. The 40 um row is from the whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch (um)
+     - bumps, ``VDD`` / ``VSS``
+     - feed points, ``VDD`` / ``VSS``
+     - drop, ``VDD`` (%)
+     - drop, ``VSS`` (%)
+     - worst node, ``VDD`` (um)
+     - worst node, ``VSS`` (um)
+   * - 40
+     - 153 / 136
+     - 918 / 816
+     - 0.54
+     - 0.56
+     - (37.0, 177.4)
+     - (474.6, 172.8)
+   * - 72
+     - 45 / 36
+     - 270 / 216
+     - 1.01
+     - 1.34
+     - (492.0, 172.0)
+     - (38.1, 171.2)
+   * - 88
+     - 32 / 21
+     - 192 / 126
+     - 1.39
+     - 2.38
+     - (37.0, 177.4)
+     - (27.6, 176.0)
+   * - 104
+     - 21 / 18
+     - 126 / 108
+     - 2.12
+     - 2.73
+     - (329.2, 186.0)
+     - (38.1, 171.2)
+
+Every worst node lies at a leaf clock buffer (``BUFx10_ASAP7_75t_L``) in the
+spine. ``VSS`` sets the limit at the coarser pitches, because its array starts
+a whole pitch in from the block's lower-left corner where the ``VDD`` array
+starts half a pitch in. The west end of the spine is then 60 um from the
+nearest ``VSS`` bump at 88 um and 76 um at 104 um.
+
+The coarsest plan of this form that keeps the top within its 2.5% share is
+88 um. It gives 2.38% on ``VSS`` and 2.72% with the slice's 0.33% added, a
+margin of 0.12 points. At 104 um the top reaches 2.73% and the two levels add
+up to 3.06%, over the limit. Note that the top's own sign-off check still
+passes at 104 um, since it holds each level to the whole 3%. The shares are
+judged by our ``ir_sum`` check, which adds the two levels' figures (Own
+checks, Targets).
 
 Scan
 ----

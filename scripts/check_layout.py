@@ -5,6 +5,7 @@ import os
 import pathlib
 import re
 import sys
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
@@ -389,12 +390,54 @@ def check_def(plan, path, report):
     trace_chains(layout, design, report)
 
 
+# FEED POINTS
+
+def feed_points(path, report):
+    """The [power] sources of a TOML file as {net: sorted points}, or None when they can't be read."""
+    try:
+        power = tomllib.loads(pathlib.Path(path).read_text())["power"]
+        lists = {net: power["sources"][net] for net in ("VDD", "VSS")}
+        return {net: sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in points)
+                for net, points in lists.items()}
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        report.check(False, f"mcf: no feed points read from {path} ({type(error).__name__}: {error})")
+        return None
+
+
+def check_sources(written_path, configs, report):
+    written = feed_points(written_path, report)
+    if written is None:
+        return
+    for net, points in written.items():
+        report.check(bool(points), f"mcf: the script writes {len(points)} feed points on {net}")
+    report.check(bool(configs), f"mcf: a configuration to compare the feed points with ({len(configs)} given)")
+    for config in configs:
+        committed = feed_points(config, report)
+        if committed is None:
+            continue
+        for net in written:
+            want, have = written[net], committed[net]
+            missing = [point for point in want if point not in have]
+            extra = [point for point in have if point not in want]
+            detail = ""
+            if missing:
+                detail += ", first missing {} ({:.3f}, {:.3f})".format(*missing[0])
+            if extra:
+                detail += ", first extra {} ({:.3f}, {:.3f})".format(*extra[0])
+            report.check(not missing and not extra and len(have) == len(want),
+                         f"mcf: sources.{net} of {config} holds {len(have)} points, {len(missing)} missing and "
+                         f"{len(extra)} extra against the {len(want)} written{detail}")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Holds the flow's settings and a placed DEF to the floorplan and scan targets of a level.")
     parser.add_argument("design", choices=["mcf_slice", "mcf"])
     parser.add_argument("--plan", type=pathlib.Path, help="floorplan.json written by flow/floorplan.py")
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="placed DEF of the level")
+    parser.add_argument("--sources", type=pathlib.Path, help="feed points written by flow/power_sources.tcl")
+    parser.add_argument("--config", action="append", default=[], help="sign-off configuration whose feed points "
+                        "must equal those of --sources (repeatable)")
     args = parser.parse_args()
 
     if args.plan:
@@ -409,6 +452,8 @@ def main():
     check_settings(args.design, plan, report)
     if args.def_file:
         check_def(plan, args.def_file, report)
+    if args.sources or args.config:
+        check_sources(args.sources, args.config, report)
     print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
 

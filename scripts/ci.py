@@ -18,6 +18,7 @@ STEPS = [
     ("equivalence-mcf_slice", ["make", "ci-slice-equiv"]),
     ("early-mcf_slice", ["make", "ci-slice-early"]),
     ("early-mcf", ["make", "ci-top-early"]),
+    ("sources-mcf", ["make", "ci-top-sources"]),
     ("reset-and-scan", ["make", "ci-dft"]),
     ("check-selftests", ["make", "ci-selftest"]),
 ]

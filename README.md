@@ -91,7 +91,9 @@ orientation, place and the tile-store read slack of each bank pair).
 The test command is `make ci` (also `bash .ci/run`, which first checks the
 tools). It runs the model's tests, the bench at both levels through the
 sign-off command, the slice flow through global placement, the equivalence
-check of that netlist, the early sign-off runs and the layout check.
+check of that netlist, the early sign-off runs and the layout check, which
+also holds the top's supply feed points in the sign-off configurations to a
+fresh run of the feed-point script on the top floorplan.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the
 sign-off command, the project's own checks and the equivalence of the routed

@@ -189,10 +189,69 @@ of work, and each stays open at release.
        boundary.
      - The order is free by design, so either row may take the new value.
      - Directed simulation only. ``bypass`` covers mid-row writes.
+   * - A ``reg_rst_n`` pulse shorter than one ``reg_clk`` cycle (ER5).
+     - The core side might carry out an access that the register reset
+       abandoned.
+     - Not simulated. The reset must be held for at least two ``reg_clk``
+       edges, as the integration notes ask.
    * - Mutants that survive the bench (top 4, 22, 23, 90, 102 and 109, slice
        12, 13 and 26).
      - Each changes state that no port sequence was found to reach.
      - The reasons are in the mutant run record.
+
+Review of the register-port ECO
+-------------------------------
+
+The ECO of release 1.1 (specification, Register-port ECO) was reviewed in
+the same way before its layout was signed off, with the interface text, the
+specification and the RTL patch. The reviewer worked each reset against each
+state of a ``DISP_DATA`` read, ``DRAINED`` around the last beat and across a
+core reset, and the write rule's deciding edge, in a directed simulation of
+the patched RTL and on paper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+   * - ER1
+     - The ECO bench was still the 1.0 bench. It expects ``STATUS`` to reset
+       to 0x1, reads ``DISP_DATA`` across a reset with a select of 0 only and
+       expects every write caught by a reset to survive, so it could neither
+       pass on the patched RTL nor tell the 1.0 and 1.1 outcomes apart.
+     - breaks verification
+     - The bench patch updates the ``STATUS`` checks and adds the runs of
+       the three changes (see State at release 1.1).
+   * - ER2
+     - A ``DISP_DATA`` read raised during a core reset that caught a
+       ``DISP_SELECT`` write: the write is applied again after the reset, and
+       the read then uses the written select, not its reset value as the
+       interface said.
+     - interface wording
+     - The interface row now gives that outcome.
+   * - ER3
+     - The write rule's deciding ``clk`` edge is the first after ``reg_ack``
+       in the RTL, but a 0.3 ns delay on the request synchronizer's input
+       moved it to the second in a directed run.
+     - interface wording
+     - The interface gives the RTL's edge and leaves two ``clk`` cycles free
+       for software.
+   * - ER4
+     - ``DRAINED`` reads 0 from the first ``in_valid`` of a wake-up, not only
+       from the first tick, and a core reset sets it while beats still wait.
+     - interface wording
+     - The interface text now says both.
+   * - ER5
+     - A ``reg_rst_n`` pulse shorter than a ``reg_clk`` cycle releases the
+       core side's port reset and its request synchronizer through two
+       separate chains. With one chain a cycle faster, the core side could
+       see the abandoned request again and carry it out. Worked on paper
+       only, on the 1.0 RTL.
+     - possible fault, outside the ECO
+     - Not changed by this ECO, see Known weaknesses.
 
 State at release
 ----------------

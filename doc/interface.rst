@@ -190,10 +190,12 @@ core domain and is reset by ``rst_n``.
      - filtered displacement word of block ``addr[4]``, frame ``addr[3:0]`` of
        the slice and row that ``DISP_SELECT`` names
 
-``DRAINED`` reads 0 from the first tick of a tile row until every beat of
-that row has left the block. It rises together with ``IDLE``, or at most 8
-``clk`` cycles after the last output beat is transferred if that comes later,
-so software that waits for the stream to leave polls ``DRAINED``. The clock
+``DRAINED`` reads 0 whenever ``IDLE`` reads 0, and after that until the last
+output beat has been transferred. It rises together with ``IDLE``, or at most
+8 ``clk`` cycles after the last output beat is transferred if that comes
+later, so software that waits for the stream to leave polls ``DRAINED``. A
+core reset drops the beats that still wait and sets ``DRAINED`` within a few
+cycles. The clock
 gating follows ``IDLE`` alone. Release 1.0 has no ``DRAINED`` bit, and its
 ``STATUS`` reads 0 in bit 2.
 
@@ -223,11 +225,14 @@ outcomes, because the register port is asynchronous to ``clk``.
        again after the reset. ``reg_ack`` may rise during the reset, and the
        next access then waits until the write has been applied again.
    * - ``rst_n`` asserted after a write was acknowledged
-     - the write is applied again after the reset if ``rst_n`` falls before
-       the first rising edge of ``clk`` that follows the ``reg_clk`` edge at
-       which ``reg_ack`` rises. If it falls at that ``clk`` edge or later,
-       the reset clears the register. Software cannot see ``clk``, so for it
-       the order is free within one ``clk`` cycle of ``reg_ack`` rising.
+     - if ``rst_n`` falls two ``clk`` cycles or more after the ``reg_clk``
+       edge at which ``reg_ack`` rises, the reset clears the register. Within
+       those two cycles the order is free, and the write may be applied again
+       after the reset instead. The RTL decides at the first rising edge of
+       ``clk`` after that ``reg_clk`` edge: a fall before it has the write
+       applied again, a fall at it or later clears the register. In the
+       layout the delays of the request synchronizer and the reset path can
+       move the deciding edge to the second.
    * - register read under way when ``rst_n`` is asserted
      - returns the value from before the reset if the core side had already
        read it, otherwise the value after the reset. ``reg_ack`` may rise
@@ -237,14 +242,17 @@ outcomes, because the register port is asynchronous to ``clk``.
        to the slice and row that ``DISP_SELECT`` named when the read was
        raised, and returns that word. The select is taken when the request
        reaches the core side, within three ``reg_clk`` cycles of ``reg_req``
-       rising. If ``rst_n`` is asserted within those three cycles the order
-       is free, and the read may use the reset value of ``DISP_SELECT``
-       instead. The store contents are kept. In release 1.0 the read issued
+       rising once the access before it has completed. If ``rst_n`` is
+       asserted within those three cycles the order is free, and the read
+       may use ``DISP_SELECT`` as it stands after the reset instead. The store contents are kept. In release 1.0 the read issued
        again used ``DISP_SELECT`` at its reset value, so it returned the word
        of slice 0, row 0.
    * - ``DISP_DATA`` read raised during ``rst_n``
-     - the read waits for the end of the reset and uses ``DISP_SELECT`` at
-       its reset value, so it returns the word of slice 0, row 0
+     - the read waits for the end of the reset and uses ``DISP_SELECT`` as
+       it stands then. That is its reset value, so the read returns the word
+       of slice 0, row 0, unless the access before it was a ``DISP_SELECT``
+       write that the reset caught. That write is applied again first, and
+       the read uses the written value.
    * - input or output beat and ``rst_n``
      - no beat is transferred while ``rst_n`` is asserted. Beats in flight are
        lost, and the next accepted beat is beat 0 of tile row 0, on side A.
@@ -299,4 +307,5 @@ outcomes, because the register port is asynchronous to ``clk``.
      - ``STATUS.IDLE`` reads 1 and ``in_ready`` is low about 32 cycles after
        the last tick, while up to 16 beats still wait for ``out_ready``.
        ``STATUS.DRAINED`` reads 0 until the last of them has been
-       transferred, and 1 from at most 8 cycles after that
+       transferred, and 1 from at most 8 cycles after that, or from a few
+       cycles after a core reset, which drops them

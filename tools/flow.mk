@@ -20,6 +20,12 @@ orfs_tools = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(1) PRE_GLOBAL_PLACE_SK
 # Layout scripts of our own run in laypnr too.
 pnr_run = $(LAYPNR) -exit -no_init
 
+# The hand-off's constraints are read back in OpenSTA's sta, the timer inside sign-off. On the slice's
+# netlist, sign-off's parasitics and the same SDC, laypnr gave the outputs up to 25 ps less setup slack
+# than sign-off at SS, while sta matched every port to 0.1 ps.
+STA ?= sta
+sdc_timer_run = $(STA) -no_splash -no_init -exit
+
 # SYNTHESIS
 # $(call synthesize,TOP,SDC,SOURCES,FOLDER) writes FOLDER/TOP.v and its reports beside it. The sources are
 # copied first, so the equivalence check later reads exactly the RTL that was built.

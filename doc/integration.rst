@@ -598,6 +598,9 @@ into ``build/handoff/NAME`` (``flow/handoff.mk``, four threads by default).
    * - constraints
      - ``constraints/mcf_slice.sdc``, ``.func.sdc``, ``.shift.sdc``
      - ``constraints/mcf.sdc``, ``.func.sdc``, ``.shift.sdc``
+   * - resolved constraints
+     - ``constraints/mcf_slice.func.resolved.sdc``, ``.shift.resolved.sdc``
+     - ``constraints/mcf.func.resolved.sdc``, ``.shift.resolved.sdc``
 
 Each corner's views are written in a session that loads only that corner's
 libraries, from the level's SDC without driving cells. The plain netlist
@@ -605,9 +608,13 @@ leaves out cells without a signal pin (taps, fillers, decaps), and the one
 with supplies keeps every cell for a comparison with the layout.
 ``MANIFEST.json`` records the commit, whether the work tree was clean, the
 files that each mode's SDC reads, the layout files the hand-off came from and
-the size and SHA-256 of every file. The SDCs source the sign-off command's SDC
-procedures, which the manifest lists as an external file with its checksum,
-so the chip needs that file to read them. The logs are in
+the size and SHA-256 of every file. The mode SDCs (``LEVEL.MODE.sdc``) source
+the sign-off command's SDC procedures, which the manifest lists as an external
+file with its checksum. Each mode therefore also has a resolved SDC
+(``LEVEL.MODE.resolved.sdc``, listed under ``resolved_modes``), which the timer
+writes from the routed database and the mode SDC. It calls no procedure and
+sources no file, and the chip should read it rather than the mode SDC (see
+Resolved constraints). The logs are in
 ``build/handoff/logs/NAME``.
 
 ``make signoff`` builds the layouts and then runs the sign-off command on both
@@ -662,6 +669,103 @@ rest comes from the clock pin's lumped load on its driver. The model is
 optimistic only at inputs, by up to 7.0 ps on setup at the sample inputs and
 3.5 ps on hold (``scan_in[8]``). These figures are from ``make handoff`` on a
 clean checkout of 9307b5a.
+
+Resolved constraints
+--------------------
+
+The port budgets count from a reference register near the mean clock arrival,
+which the mode SDCs find with the sign-off command's ``at_mean_arrival``. The
+hand-off therefore also holds, for each level and mode, a resolved SDC
+(``constraints/LEVEL.MODE.resolved.sdc``) that the timer writes from the
+routed database. In it every budget names its reference register as a pin of
+the block (``-reference_pin``), and every other value is a number, so it reads
+without the sign-off command. The source SDCs stay beside it.
+
+The resolved SDCs are written on sign-off's own parasitics, which the hand-off
+holds as ``LEVEL_signoff_ss.spef``, ``_tt`` and ``_ff``, next to the flow's
+extraction (``LEVEL_rcN.spef``). The reference registers are picked at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - reference register
+   * - ``mcf``
+     - ``clk``
+     - ``u_merge.stage_data[281]$_DFF_P_/CLK``
+   * - ``mcf``
+     - ``reg_clk``
+     - ``u_regs.hold_upper[5]$_DFFE_PP_/CLK``
+   * - ``mcf_slice``
+     - ``clk``
+     - ``u_resampler.u_realign.g_unit[3].u_interp.product_outer[7]$_DFF_P_/CLK``
+
+The derates, uncertainties, drivers, loads and exceptions are in the resolved
+SDCs, together with ``sta_preset_clear_arcs_enabled``, which the reset bound
+to ``in_ready`` and ``out_valid`` needs. Three settings of the timer are not
+constraints, and the chip must make them as sign-off does:
+
+- on-chip variation (``set_operating_conditions -analysis_type
+  on_chip_variation``),
+- recovery and removal checks (``sta_recovery_removal_checks_enabled``),
+- clock gating checks (``sta_gated_clock_checks_enabled``).
+
+OpenSTA passes no rising edge through an ASAP7 ``ICG`` cell whose ``SE`` is
+held at 1, so in shift mode it times no register at all. Our check reads the
+kit's sequential libraries with the condition ``(ENA) + (!ENA * SE)`` taken
+off the gates' ``CLK`` to ``GCLK`` arc, and a chip that times shift mode in
+OpenSTA needs the same.
+
+``make handoff`` reads each resolved SDC back in a fresh timer session that
+loads only hand-off files: the netlist, sign-off's parasitics of the corner,
+the slice's hand-off views for the top and the kit's standard-cell and SRAM
+Liberty. It compares the slack of every port with that of the level's sign-off
+run, setup at SS and hold at FF (``build/handoff/sdc_check/LEVEL/LEVEL.MODE.txt``).
+Sign-off lists the worst path to each endpoint, so a port's slack there is its
+own at an output and the worst of the paths it starts at an input. The check
+takes the same paths on the hand-off side. A few inputs start no endpoint's
+worst path in sign-off at FF, and for these every path must be no worse than
+sign-off's slack at its endpoint. The check fails on a port that either side
+lacks, a line it can't read, a missing report and a difference over 1 ps. On
+the layouts of 9307b5a every port agreed within 0.5 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - check
+     - ports
+     - largest difference (ps)
+   * - ``mcf_slice``
+     - func, shift
+     - setup, SS
+     - 410
+     - +0.3
+   * - ``mcf_slice``
+     - func, shift
+     - hold, FF
+     - 410
+     - +0.5
+   * - ``mcf``
+     - func, shift
+     - setup, SS
+     - 389
+     - 0.0
+   * - ``mcf``
+     - func, shift
+     - hold, FF
+     - 381, and 6 bounded
+     - +0.4
+
+The flow's own extraction gives 8 to 9% more wire capacitance than sign-off's
+(88.9 against 82.4 pF at the top, 82.2 against 75.5 pF in the slice). Timed on
+it, the top's port slacks moved by up to 50 ps on the paths along the spine
+and the slice's by up to 6 ps, so a chip that extracts the block's wires
+itself should expect differences of that size. ``make handoff-sdc-selftest``
+must see the check fail on a copy of the top's functional resolved SDC with
+the setup budget of ``in_valid`` raised from 450 to 600 ps.
 
 Open items
 ----------
@@ -722,6 +826,9 @@ On the physical side these remain:
 
 - The SRAM figures are estimates on a typical view (see Corners and derates).
 - The parasitics have one extraction corner.
+- The hand-off's extraction gives 8 to 9% more wire capacitance than sign-off's,
+  so the top's port slacks in the hand-off differ from sign-off's by up to
+  50 ps (see Resolved constraints).
 - The top's Liberty view is slightly optimistic at the sample inputs (see
   Hand-off views and rebuilding).
 - Hold at the top's input ports is thin when both levels are timed flat

@@ -6,6 +6,7 @@ HANDOFF_DIR ?= $(MCF_ROOT)/build/handoff
 HANDOFF_LAYOUTS ?= layouts
 HANDOFF_THREADS ?= 4
 HANDOFF_LEVELS := mcf_slice mcf
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_RUN = $(pnr_run) -threads $(HANDOFF_THREADS)
 
@@ -19,33 +20,60 @@ mcf_slice_HANDOFF_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFOR
 mcf_HANDOFF_LIBS := $(SLICE_VIEWS)/mcf_slice_%.lib
 mcf_HANDOFF_FROM := $(SLICE_VIEW_FILES)
 
-.PHONY: handoff handoff-check $(addprefix handoff-,$(HANDOFF_LEVELS))
+# LAYOUTS AND SIGN-OFF RUNS
+# The top is handed off from its functional ECO, the slice from its 1.0 layout. Setting the top's
+# results folder, netlist, configuration and sign-off run to those of mcf hands off the 1.0 top.
+mcf_HANDOFF_RESULTS ?= $(ECO_RESULTS)
+mcf_HANDOFF_NETLIST ?= $(HANDOFF_DIR)/mcf/mcf.v
+mcf_HANDOFF_CONFIG ?= signoff/$(ECO_NAME).toml
+mcf_HANDOFF_SIGNOFF ?= $(MCF_ROOT)/build/signoff/$(ECO_NAME)
+mcf_slice_HANDOFF_CONFIG := signoff/mcf_slice.toml
+mcf_slice_HANDOFF_RESULTS := $(mcf_slice_RESULTS)
+mcf_slice_HANDOFF_NETLIST := $(HANDOFF_DIR)/mcf_slice/mcf_slice.v
+mcf_slice_HANDOFF_SIGNOFF := $(MCF_ROOT)/build/signoff/mcf_slice
 
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check
+.PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-,$(HANDOFF_LEVELS)) \
+        $(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check handoff-sdc-check
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF_LAYOUTS)
 	@test -n "$(EXTRACTION_MODELS)" || { echo "handoff: no extraction model in $(EXTRACTION_RULES)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
 	mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs/$*
-	cp $($*_RESULTS)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $($*_HANDOFF_RESULTS)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
 	@for model in $(EXTRACTION_MODELS); do \
 	  log=$(HANDOFF_DIR)/logs/$*/extract_rc$$model.log; \
 	  echo "handoff: $* extraction model $$model"; \
-	  EXTRACTION_MODEL=$$model EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS=$($*_RESULTS) \
+	  EXTRACTION_MODEL=$$model EXTRACTION_RULES=$(EXTRACTION_RULES) RESULTS=$($*_HANDOFF_RESULTS) \
 	    SPEF=$(HANDOFF_DIR)/$*/$*_rc$$model.spef $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_extract.tcl \
 	    > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_DIR)/logs/$*/views_$$corner.log; \
 	  echo "handoff: $* views at $$corner"; \
-	  DESIGN=$* VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_RESULTS) \
+	  DESIGN=$* VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_HANDOFF_RESULTS) \
 	    MACRO_LIBS="$($*_HANDOFF_LIBS)" SDC=$(MCF_ROOT)/constraints/$*.sdc \
 	    SPEF=$(HANDOFF_DIR)/$*/$*_rc$(firstword $(EXTRACTION_MODELS)).spef HANDOFF=$(HANDOFF_DIR)/$* \
 	    $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
 	@grep -h "^handoff" $(HANDOFF_DIR)/logs/$*/views_*.log
+	@for corner in SS TT FF; do \
+	  test -f $($*_HANDOFF_SIGNOFF)/parasitics/$$corner.spef \
+	    || { echo "handoff: no sign-off parasitics at $($*_HANDOFF_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; \
+	  cp $($*_HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$*_signoff_$$(echo $$corner | tr A-Z a-z).spef; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/$*/constraints
+	@for mode in $(HANDOFF_MODES); do \
+	  log=$(HANDOFF_DIR)/logs/$*/sdc_$$mode.log; \
+	  echo "handoff: $* $$mode constraints"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_HANDOFF_RESULTS) MACRO_LIBS="$($*_HANDOFF_LIBS)" \
+	    SPEF=$(HANDOFF_DIR)/$*/$*_signoff_ss.spef SDC=$(MCF_ROOT)/constraints/$*.$$mode.sdc \
+	    RESOLVED=$(HANDOFF_DIR)/$*/constraints/$*.$$mode.resolved.sdc \
+	    $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done
 	$(PYTHON) $(MCF_ROOT)/scripts/handoff_manifest.py $* --folder $(HANDOFF_DIR)/$* --repo $(MCF_ROOT) \
-	  --config signoff/$*.toml --source $($*_RESULTS)/6_final.odb $($*_RESULTS)/6_final.gds $($*_HANDOFF_FROM)
+	  --config $($*_HANDOFF_CONFIG) --source $($*_HANDOFF_RESULTS)/6_final.odb $($*_HANDOFF_RESULTS)/6_final.gds $($*_HANDOFF_FROM)
 
 # The top's own view is timed in a wrapper against its routed layout, with the functional constraints,
 # setup at SS and hold at FF. The layout goes first: the model's copy of the SDC takes its clock arrivals
@@ -66,7 +94,7 @@ handoff-check: handoff-mcf
 	        --out $(HANDOFF_CHECK)/$$corner || exit 1; \
 	    fi; \
 	    DESIGN=mcf CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_DIR=$(HANDOFF_CHECK) PLATFORM_DIR=$(PLATFORM_DIR) \
-	      MACRO_LIBS="$$libs" NETLIST=$(HANDOFF_DIR)/mcf/mcf.v RESULTS=$(mcf_RESULTS) \
+	      MACRO_LIBS="$$libs" NETLIST=$(mcf_HANDOFF_NETLIST) RESULTS=$(mcf_HANDOFF_RESULTS) \
 	      SPEF=$(HANDOFF_DIR)/mcf/mcf_rc$(firstword $(EXTRACTION_MODELS)).spef \
 	      SDC=$$sdc REPORT=$(HANDOFF_CHECK)/$${side}_$$corner.txt \
 	      $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_ports.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
@@ -76,3 +104,53 @@ handoff-check: handoff-mcf
 	$(PYTHON) $(MCF_ROOT)/scripts/handoff_port_slack.py --setup $(HANDOFF_CHECK)/model_ss.txt \
 	  $(HANDOFF_CHECK)/layout_ss.txt --hold $(HANDOFF_CHECK)/model_ff.txt $(HANDOFF_CHECK)/layout_ff.txt \
 	  --out $(HANDOFF_CHECK)/port_slack.txt
+
+# SELF-CONTAINED CONSTRAINTS
+# Each mode's resolved SDC is read back with the hand-off's own netlist, sign-off's parasitics as
+# handed off and the views alone, setup at SS and hold at FF, and every port's slack is compared with
+# that of the level's sign-off run. The tolerance (ps) is derived in the Integration notes, Resolved
+# constraints.
+HANDOFF_SDC_CHECK = $(HANDOFF_DIR)/sdc_check
+mcf_slice_SDC_TOLERANCE ?= 1
+mcf_SDC_TOLERANCE ?= 1
+mcf_slice_CHECK_LIBS := $(mcf_slice_HANDOFF_LIBS)
+mcf_CHECK_LIBS := $(HANDOFF_DIR)/mcf_slice/mcf_slice_%.lib
+
+# $(call sdc_session,LEVEL,MODE,CORNER,SDC,FOLDER) times one mode at one corner in a session of its own.
+sdc_session = DESIGN=$(1) MODE=$(2) CHECK_CORNER=$(3) PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$($(1)_CHECK_LIBS)" \
+  NETLIST=$($(1)_HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/$(1)/$(1)_signoff_$(3).spef \
+  SDC=$(4) REPORT=$(5)/$(1).$(2)_$(3).txt $(sdc_timer_run) -threads $(HANDOFF_THREADS) $(MCF_ROOT)/flow/handoff_sdc_check.tcl \
+  > $(5)/$(1).$(2)_$(3).log 2>&1 || { tail -20 $(5)/$(1).$(2)_$(3).log; exit 1; }; tail -1 $(5)/$(1).$(2)_$(3).log
+
+# $(call sdc_compare,LEVEL,MODE,FOLDER) compares both corners of one mode with sign-off.
+sdc_compare = $(PYTHON) $(MCF_ROOT)/scripts/handoff_sdc_slack.py --name "$(1) $(2)" \
+  --setup $(3)/$(1).$(2)_ss.txt $($(1)_HANDOFF_SIGNOFF)/timing/$(2)/SS/sta.tsv \
+  --hold $(3)/$(1).$(2)_ff.txt $($(1)_HANDOFF_SIGNOFF)/timing/$(2)/FF/sta.tsv \
+  --tolerance $($(1)_SDC_TOLERANCE) --out $(3)/$(1).$(2).txt
+
+handoff-sdc-check: $(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS))
+
+handoff-sdc-check-mcf: handoff-mcf_slice
+$(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS)): handoff-sdc-check-%: handoff-%
+	rm -rf $(HANDOFF_SDC_CHECK)/$* && mkdir -p $(HANDOFF_SDC_CHECK)/$*
+	@for mode in $(HANDOFF_MODES); do for corner in ss ff; do \
+	  $(call sdc_session,$*,$${mode},$${corner},$(HANDOFF_DIR)/$*/constraints/$*.$${mode}.resolved.sdc,$(HANDOFF_SDC_CHECK)/$*); \
+	done; done
+	@status=0; for mode in $(HANDOFF_MODES); do \
+	  $(call sdc_compare,$*,$${mode},$(HANDOFF_SDC_CHECK)/$*) || status=1; \
+	done; exit $$status
+
+# The comparison must fail on the top's functional SDC with the setup budget of in_valid raised from
+# 450 to 600 ps, and name that port.
+HANDOFF_SDC_SELFTEST = $(HANDOFF_DIR)/selftest/sdc
+BAD_SDC := $(MCF_ROOT)/tests/cases/checks/handoff_sdc_budget/mcf.func.resolved.sdc
+
+handoff-sdc-selftest: handoff-mcf handoff-mcf_slice
+	rm -rf $(HANDOFF_SDC_SELFTEST) && mkdir -p $(HANDOFF_SDC_SELFTEST)
+	@for corner in ss ff; do $(call sdc_session,mcf,func,$${corner},$(BAD_SDC),$(HANDOFF_SDC_SELFTEST)); done
+	@$(call sdc_compare,mcf,func,$(HANDOFF_SDC_SELFTEST)) > $(HANDOFF_SDC_SELFTEST)/compare.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_SDC_SELFTEST)/compare.log; \
+	  if [ $$status -ne 1 ]; then echo "sdc comparison: exit status $$status on the raised budget, want 1"; false; \
+	  elif ! grep -q "^mcf func setup SS: in_valid differs" $(HANDOFF_SDC_SELFTEST)/compare.log; then \
+	    echo "sdc comparison failed without naming in_valid"; false; \
+	  else echo "sdc comparison fails on the raised budget, as it must"; fi

@@ -71,6 +71,17 @@ def copy_modes(config, repo, folder):
     return listed, list(external.values())
 
 
+def resolved_modes(design, modes, folder):
+    """Each mode's SDC as the timer wrote it, which needs no other file."""
+    found = {}
+    for mode in modes:
+        name = f"constraints/{design}.{mode}.resolved.sdc"
+        if not (folder / name).is_file():
+            sys.exit(f"handoff manifest: {folder / name} does not exist")
+        found[mode] = name
+    return found
+
+
 def git(repo, *args):
     return subprocess.run(["git", "-C", str(repo), *args], check=True, capture_output=True, text=True).stdout
 
@@ -87,6 +98,7 @@ def main():
     folder = pathlib.Path(args.folder)
 
     modes, external = copy_modes(repo / args.config, repo, folder)
+    resolved = resolved_modes(args.design, modes, folder)
 
     changes = git(repo, "status", "--porcelain").splitlines()
     files = [entry(path, path.relative_to(folder).as_posix()) for path in sorted(folder.rglob("*"))
@@ -97,6 +109,7 @@ def main():
         "work_tree_clean": not changes,
         "work_tree_changes": changes,
         "modes": modes,
+        "resolved_modes": resolved,
         "external": external,
         "from": [entry(pathlib.Path(path), str(pathlib.Path(path).resolve())) for path in args.source],
         "files": files,

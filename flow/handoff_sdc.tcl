@@ -1,0 +1,20 @@
+set platform $::env(PLATFORM_DIR)
+
+# LIBRARIES AND LAYOUT
+# The reference registers are picked at SS, on the extracted tree, as sign-off picks them there.
+foreach vt {LVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+    if {[string match *FAKE* $lib]} continue
+    read_liberty $lib
+  }
+}
+foreach lib [string map {% ss} $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(RESULTS)/6_final.odb
+read_spef $::env(SPEF)
+
+# CONSTRAINTS
+set clock_tree_built 1
+read_sdc $::env(SDC)
+write_sdc -no_timestamp -digits 6 $::env(RESOLVED)

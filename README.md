@@ -104,5 +104,5 @@ release bars, which compare the figures with that record.
 `build/handoff/`, as the integration notes describe. The machine needs the sign-off
 command (`signoff`), which judges every level, the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`, OpenROAD,
-OpenROAD-flow-scripts with its ASAP7 platform, Verilator, KLayout and Python 3
+OpenSTA, OpenROAD-flow-scripts with its ASAP7 platform, Verilator, KLayout and Python 3
 with NumPy. `build/` is the only output folder.

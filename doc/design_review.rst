@@ -155,8 +155,9 @@ Known weaknesses
 ----------------
 
 These were found while checking the interface outcomes and the mutant
-survivors against the frozen RTL. None breaks a requirement of the statement
-of work, and each stays open at release.
+survivors against the frozen RTL, and later in the work on release 1.1. None
+breaks a requirement of the statement of work. The first three are closed in
+release 1.1 by the register-port ECO, and the rest stay open.
 
 .. list-table::
    :header-rows: 1
@@ -166,20 +167,41 @@ of work, and each stays open at release.
      - effect
      - cover
    * - A ``DISP_DATA`` read cut by a core reset is issued again with
-       ``DISP_SELECT`` at its reset value.
+       ``DISP_SELECT`` at its reset value (release 1.0).
      - The access completes once, but returns the word of slice 0, row 0.
-     - A directed simulation outside the bench showed it. The bench reads
-       across resets with a select of 0 only.
+     - Closed in 1.1: the read keeps the select it arrived with. The 1.1
+       bench's ``core_reset`` cuts reads that name every slice and both rows,
+       and each returned the named word (run record Release 1.1).
    * - ``STATUS.IDLE`` reads 1 while up to 16 output beats still wait for
-       ``out_ready``.
+       ``out_ready`` (release 1.0).
      - Software that polls ``IDLE`` to know the stream has left must also
        count ``ROWS_OUT``.
-     - Stated in the interface. Not exercised by the bench.
-   * - The bench accepts a register write that survives a core reset 0.3 ns
-       after ``reg_ack``. The RTL keeps it only when the reset reaches the
-       next ``clk`` edge after the write.
+     - Closed in 1.1 by ``STATUS.DRAINED``. The 1.1 bench's ``drain`` holds
+       16 beats after the last tick and reads ``IDLE`` 1 with ``DRAINED`` 0,
+       then 0x5 once they have left.
+   * - The 1.0 bench accepts a register write that survives a core reset
+       0.3 ns after ``reg_ack``. The RTL keeps it only when the reset reaches
+       the next ``clk`` edge after the write.
      - The bench check passes because of its clock phase, not by design.
-     - ``core_reset``
+     - Closed in 1.1: the 1.1 bench's ``core_reset`` places the reset 0.05
+       ``clk`` periods before and after the deciding edge (six writes before,
+       eight after) and checks the outcome that the interface gives for each.
+   * - The 1.1 bench judges the kept select only on reads cut between the
+       end of the select window (30.0 ns after ``reg_req``) and the slice's
+       answer (about 31.5 ns).
+     - The check rests on six reads in that 1.5 ns stretch. A design that
+       answers sooner would leave too few and fail the run's own count.
+     - ``core_reset`` counts the reads and fails below two.
+   * - ``DRAINED``'s bound of 8 cycles after the last beat is checked only
+       loosely, because a ``STATUS`` read samples about 20 ns after it is
+       raised.
+     - A ``DRAINED`` that rose up to about 30 cycles late would pass.
+     - ``drain``
+   * - No mutant of the 1.1 function run fell in the ECO's RTL lines.
+     - The new checks have not been judged by sign-off's mutants.
+     - Each was seen to fail on a variant made by hand: the 1.0 RTL, ``DRAINED``
+       equal to ``IDLE``, ``DRAINED`` without ``IDLE``, the select reset by
+       the core reset and the deciding edge one cycle late.
    * - The hand-over rule holding the fill while the input also has gaps.
      - The outcome (one extra beat taken, latency never below D) was seen in a
        directed simulation only.

@@ -12,6 +12,16 @@ Every figure below is read from the layouts of commit 9307b5a, from their
 final DEFs, the hand-off written from them (``make handoff`` of a clean
 checkout) and the routed reports and whole sign-off runs of both levels.
 
+Release 1.1 changes the top's register port by a functional ECO on that
+routed top (Faujasite-MCF specification, Register-port ECO): ``STATUS``
+gains ``DRAINED`` in bit 2 and resets to 0x00000005, and a ``DISP_DATA`` read
+cut by a core reset keeps its select. The ECO adds 37 cells and removes 10
+in the spine. The outline, the pins and their order, every other cell's place
+and the clock tree are those of 1.0, as sign-off's frozen check confirms, and
+the slices are not touched. ``make handoff`` hands off the top from the ECO's
+database and the slice from its 1.0 layout, so the pin tables, the supply and
+the floorplan figures below hold for both releases.
+
 Outline and pins
 ----------------
 

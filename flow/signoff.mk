@@ -35,11 +35,15 @@ signoff: layouts eco-sources
 # RELEASE
 # A release run applies the release bars and compares its figures with the record, which it may not
 # write itself, so it follows a 'make signoff SIGNOFF_FLAGS=--record' on the same layouts. Each run
-# has a folder of its own, and the top's run reads the slice's whole run of make signoff.
-release:
-	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-mcf_slice
-	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-mcf
-	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_eco1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-mcf_eco1
+# has a folder of its own, and the tops' runs read the slice's whole run of make signoff, so the three
+# runs are independent and 'make -j 3 release' runs them side by side.
+RELEASE_CONFIGS = mcf_slice mcf mcf_eco1
+.PHONY: $(addprefix release-,$(RELEASE_CONFIGS))
+
+release: $(addprefix release-,$(RELEASE_CONFIGS))
+
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-$*
 
 # The checks of a routed layout that matter between runs, without function and decks.
 WORK_CHECKS = slack,electrical,clocks,placement,routing,macros,grid

@@ -185,3 +185,69 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 22,173 placed
      - r07
+   * - ECO stage, fill cleared by area
+     - before 3240d15
+     - ``mcf`` ECO
+     - GDS
+     - +118.9 (flow)
+     - 0
+     - +13.0 (flow)
+     - none
+     - 0
+     - 2,539 fill cells removed
+     - r08
+   * - ECO stage, unescaped flop names
+     - before 3240d15
+     - ``mcf`` ECO
+     - sign-off checks, parasitics failed
+     - +129.8
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 22,200 placed
+     - r08
+   * - drop at 72, 88, 104 um bump pitch
+     - 9307b5a layouts
+     - ``mcf``
+     - drop only
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 22,173 placed
+     - r08
+   * - clean ``make signoff``, recorded
+     - b863fe9
+     - ``mcf_slice``
+     - sign-off
+     - +63.4
+     - 0
+     - +14.7
+     - none
+     - 0
+     - 64,350 placed
+     - r08
+   * - clean ``make signoff``, recorded
+     - b863fe9
+     - ``mcf``
+     - sign-off
+     - +129.8
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,173 placed
+     - r08
+   * - clean ``make signoff``, recorded
+     - b863fe9
+     - ``mcf_eco1``
+     - sign-off
+     - +129.8
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,200 placed
+     - r08

@@ -19,6 +19,26 @@ mcf,setup_slack_ns,0.129805
 mcf,synth_cells,12876
 mcf,timed_endpoints,21990
 mcf,wire_length_um,452733
+mcf_eco1,bench_cycles,32673
+mcf_eco1,bench_idle_from_ns,442.5
+mcf_eco1,bench_idle_to_ns,3442.5
+mcf_eco1,bench_in_samples_per_kcycle,4000
+mcf_eco1,bench_latency_cycles,7114
+mcf_eco1,bench_steady_from_ns,8545.5
+mcf_eco1,bench_steady_to_ns,24928.5
+mcf_eco1,cell_area_um2,3356.97
+mcf_eco1,core_area_um2,15578.4
+mcf_eco1,die_area_um2,246344
+mcf_eco1,excepted_endpoints,556
+mcf_eco1,exceptions,15
+mcf_eco1,hold_slack_ns,0.012708
+mcf_eco1,max_delays_ns,2.5
+mcf_eco1,period_ns,1
+mcf_eco1,power_mw,644.031
+mcf_eco1,setup_slack_ns,0.129769
+mcf_eco1,synth_cells,12910
+mcf_eco1,timed_endpoints,22018
+mcf_eco1,wire_length_um,453151
 mcf_slice,bench_cycles,32673
 mcf_slice,bench_idle_from_ns,442.5
 mcf_slice,bench_idle_to_ns,3442.5

@@ -649,21 +649,21 @@ sides. The difference is the model's slack less the layout's.
    * - setup, SS
      - ``clk``
      - 329
-     - -60.0 at ``scan_out[32]``
+     - -60.1 at ``scan_out[32]``
      - 50.9
-     - -10.0 at ``out_data[99]``
+     - -10.0 at ``out_data[92]``
    * - setup, SS
      - ``reg_clk``
      - 60
-     - -30.5 at ``reg_rdata[6]``
-     - 20.4
+     - -30.6 at ``reg_rdata[6]``
+     - 20.5
      - -10.5 at ``reg_rdata[31]``
    * - hold, FF
      - ``clk``
      - 328
      - -32.3 at ``out_data[119]``
      - 36.8
-     - -5.1 at ``in_data[26]``
+     - -5.1 at ``in_data[22]``
    * - hold, FF
      - ``reg_clk``
      - 59
@@ -677,8 +677,9 @@ Liberty model cannot hold that credit, so it is pessimistic by up to 60 ps.
 Without the credit the two agree within 10.5 ps at SS and 5.2 ps at FF, and the
 rest comes from the clock pin's lumped load on its driver. The model is
 optimistic only at inputs, by up to 7.0 ps on setup at the sample inputs and
-3.5 ps on hold (``scan_in[8]``). These figures are from ``make handoff`` on a
-clean checkout of 9307b5a.
+3.5 ps on hold (``scan_in[8]``). These figures are from ``make handoff`` of
+the ECO top, on the clean build of b863fe9 (commit e2eeae5). The 1.0 top gave
+the same within 0.1 ps.
 
 Resolved constraints
 --------------------
@@ -703,7 +704,7 @@ extraction (``LEVEL_rcN.spef``). The reference registers are picked at SS:
      - reference register
    * - ``mcf``
      - ``clk``
-     - ``u_merge.stage_data[281]$_DFF_P_/CLK``
+     - ``u_merge.stage_data[317]$_DFF_P_/CLK``
    * - ``mcf``
      - ``reg_clk``
      - ``u_regs.hold_upper[5]$_DFFE_PP_/CLK``
@@ -737,8 +738,9 @@ own at an output and the worst of the paths it starts at an input. The check
 takes the same paths on the hand-off side. A few inputs start no endpoint's
 worst path in sign-off at FF, and for these every path must be no worse than
 sign-off's slack at its endpoint. The check fails on a port that either side
-lacks, a line it can't read, a missing report and a difference over 1 ps. On
-the layouts of 9307b5a every port agreed within 0.5 ps:
+lacks, a line it can't read, a missing report and a difference over 1 ps. In
+``make handoff`` of the ECO top and the slice (clean build of b863fe9, commit
+e2eeae5) every port agreed within 0.5 ps, as it did on the 1.0 top:
 
 .. list-table::
    :header-rows: 1

@@ -6,10 +6,8 @@ corrections to the hand-off. This record covers the ECO stage as it was
 developed on the working tree, the review of the change, and one ``make
 signoff SIGNOFF_FLAGS=--record`` of a clean checkout of commit b863fe9 (an
 empty ``build/``), which built the 1.0 layouts and the ECO and signed off all
-three configurations. The release runs of 1.1 and ``make handoff`` were
-started on the same build after it, from commit e2eeae5, which changes only
-how ``make release`` orders its runs, and had not ended when this record was
-written.
+three configurations. ``make handoff`` then ran on the same build from
+commit e2eeae5, which changes only how ``make release`` orders its runs.
 
 The patch
 ---------
@@ -179,6 +177,18 @@ committed).
 Hand-off corrections
 --------------------
 
+``make handoff`` of the clean build handed off the slice and the ECO top and
+passed its checks: the top's Liberty views agree with its layout as the 1.0
+top's did (within 0.1 ps of the 1.0 figures), and the resolved SDCs time
+every port within 0.5 ps of sign-off in both modes at both levels::
+
+    mcf func setup SS: 389 ports, largest difference +0.0 ps at reg_rdata[28], 0 over 1 ps, 0 inputs held to sign-off's endpoint slacks
+    mcf func hold FF: 381 ports, largest difference +0.4 ps at scan_out[18], 0 over 1 ps, 6 inputs held to sign-off's endpoint slacks
+    mcf_slice func setup SS: 410 ports, largest difference +0.3 ps at dist_active, 0 over 1 ps, 0 inputs held to sign-off's endpoint slacks
+    mcf_slice func hold FF: 410 ports, largest difference +0.5 ps at merge_data[3], 0 over 1 ps, 0 inputs held to sign-off's endpoint slacks
+
+The corrections:
+
 - The resolved SDCs read back with hand-off files alone matched sign-off's
   port slacks within 0.5 ps at both levels and in both modes on the 1.0
   layouts (Integration notes, Resolved constraints). The first version read
@@ -205,5 +215,10 @@ What the runs left out or estimated
   12, 13 and 26).
 - The bench was run in the sign-off command's simulator, not in the one named
   in ``tools/``.
-- The release runs of 1.1 and ``make handoff`` from the ECO database had not
-  ended when this record was written, so their figures are not here.
+- The release runs of 1.1 have not been made. ``make -j 3 release`` was
+  started on the recorded build while CI ran beside it, and the machine ran
+  out of memory: the kernel killed three of the mutant proofs' processes
+  (about 8 to 10 GB each), one of them in the ECO's release run, and CI's
+  ``function-mcf`` failed its mutants check at 83% because two survivors
+  that are otherwise proved equivalent went unproved. All runs were stopped.
+  The three release runs alone peaked at 42 GB of the 48.

@@ -21,10 +21,11 @@ of `mcf_slice`, `mcf` and the ECO configuration `mcf_eco1`, the project's own
 checks on both tops, the equivalence of the three routed netlists and the scan
 and reset simulations of the ECO database (run record Release 1.1 in
 `runs/`). All three read **SIGNOFF PASS**, all six own checks pass on each
-top, and nothing stands in `signoff/pending`. The release runs of 1.1 and
-`make handoff` from the ECO database were started on the same build from
-commit e2eeae5 and had not ended at this commit, so release 1.1 is not yet
-tagged by its release runs.
+top, and nothing stands in `signoff/pending`. `make handoff` on the same
+build (commit e2eeae5) handed off the slice and the ECO top and passed its
+checks. The release runs of 1.1 have not been made yet: a first start beside
+CI ran the machine out of memory and was stopped, so release 1.1 is signed
+off but not yet released.
 
 | target | limit | measured (ECO top, 1.1) | verdict |
 | --- | --- | --- | --- |
@@ -91,7 +92,8 @@ the feed-point script.
 
 Still open: the weaknesses listed in the design review, among them a
 register-reset pulse shorter than one `reg_clk` cycle (not simulated) and no
-sign-off mutant yet drawn in the ECO's lines, and the release runs of 1.1.
+sign-off mutant yet drawn in the ECO's lines, and the release runs of 1.1
+(`make -j 3 release` on the recorded build).
 
 ## Release 1.0
 

@@ -36,7 +36,8 @@ signoff: layouts eco-sources
 # A release run applies the release bars and compares its figures with the record, which it may not
 # write itself, so it follows a 'make signoff SIGNOFF_FLAGS=--record' on the same layouts. Each run
 # has a folder of its own, and the tops' runs read the slice's whole run of make signoff, so the three
-# runs are independent and 'make -j 3 release' runs them side by side.
+# runs need no order. Run them one at a time: side by side their mutant proofs took more than the
+# machine's 48 GB, and the kernel stopped one of them.
 RELEASE_CONFIGS = mcf_slice mcf mcf_eco1
 .PHONY: $(addprefix release-,$(RELEASE_CONFIGS))
 

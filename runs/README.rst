@@ -251,3 +251,25 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 22,200 placed
      - r08
+   * - release run
+     - 2cf07b4 on the build of b863fe9
+     - ``mcf_slice``
+     - sign-off, release bars
+     - +63.4
+     - 0
+     - +14.7
+     - none
+     - 0
+     - 64,350 placed
+     - r08
+   * - release run
+     - 2cf07b4 on the build of b863fe9
+     - ``mcf_eco1``
+     - sign-off, release bars
+     - +129.8
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,200 placed
+     - r08

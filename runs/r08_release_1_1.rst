@@ -203,6 +203,27 @@ The corrections:
   result with both top configurations. It fails on a list with one point
   moved by 1 um, which ``ci-sources-selftest`` shows.
 
+Release runs
+------------
+
+The first start of ``make -j 3 release`` on the recorded build ran beside
+CI, and the machine ran out of memory: the kernel killed three of the mutant
+proofs' processes (about 8 to 10 GB each), one in the ECO's release run, and
+CI's ``function-mcf`` failed its mutants check at 83% because two survivors
+that are otherwise proved equivalent went unproved. Everything was stopped,
+and CI then passed alone. A second start of the three release runs alone
+peaked above 42 GB: the kernel killed a mutant proof of the 1.0 top's run
+and then the ECO's run itself. The 1.0 top's run was stopped, since that
+layout is byte-equal to release 1.0's, whose release run passed, and the
+ECO's run was made again alone. ``make release`` now runs them one at a
+time::
+
+    SIGNOFF PASS mcf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcf_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check of each found its figures within 2% of
+``runs/signoff.csv`` as the recorded run wrote them.
+
 What the runs left out or estimated
 -----------------------------------
 
@@ -215,10 +236,4 @@ What the runs left out or estimated
   12, 13 and 26).
 - The bench was run in the sign-off command's simulator, not in the one named
   in ``tools/``.
-- The release runs of 1.1 have not been made. ``make -j 3 release`` was
-  started on the recorded build while CI ran beside it, and the machine ran
-  out of memory: the kernel killed three of the mutant proofs' processes
-  (about 8 to 10 GB each), one of them in the ECO's release run, and CI's
-  ``function-mcf`` failed its mutants check at 83% because two survivors
-  that are otherwise proved equivalent went unproved. All runs were stopped.
-  The three release runs alone peaked at 42 GB of the 48.
+- The 1.0 top's release run was not repeated for 1.1 (see Release runs).

@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and saw only the requirements and the plan. A second set of cases came from
-reading the plan again later. Each row gives the failing case, its severity,
-the fix now in the specification and the test or run that covers it. Bench runs
-are named by their ``+test`` argument (``tb/README.rst``).
+The plan was reviewed before any design work, from the requirements and the
+plan alone. A second set of cases came from reading the plan again later. Each
+row gives the failing case, its severity, the fix now in the specification and
+the test or run that covers it. Bench runs are named by their ``+test``
+argument (``tb/README.rst``).
 
 First review
 ------------
@@ -195,7 +195,10 @@ release 1.1 by the register-port ECO, and the rest stay open.
    * - ``DRAINED``'s bound of 8 cycles after the last beat is checked only
        loosely, because a ``STATUS`` read samples about 20 ns after it is
        raised.
-     - A ``DRAINED`` that rose up to about 30 cycles late would pass.
+     - A ``DRAINED`` that rose up to about 30 cycles late would pass. The
+       interface gives no time at which a read samples ``STATUS``, so a bench
+       that sees only the ports can raise the read no later than 8 cycles
+       after the last beat, and not make it sample there.
      - ``drain``
    * - No mutant of the 1.1 function run fell in the ECO's RTL lines.
      - The new checks have not been judged by sign-off's mutants.
@@ -226,7 +229,7 @@ Review of the register-port ECO
 
 The ECO of release 1.1 (specification, Register-port ECO) was reviewed in
 the same way before its layout was signed off, with the interface text, the
-specification and the RTL patch. The reviewer worked each reset against each
+specification and the RTL patch. We worked each reset against each
 state of a ``DISP_DATA`` read, ``DRAINED`` around the last beat and across a
 core reset, and the write rule's deciding edge, in a directed simulation of
 the patched RTL and on paper.

@@ -98,6 +98,17 @@ do-top-eco1-gds:
 .PHONY: eco-layouts
 eco-layouts: top-eco1-gds
 
+# PICTURE
+# The new cells on the routed ECO top, gates in the first highlight colour and flops in the second.
+# Highlights are drawn only by the GUI, which runs here without a display.
+.PHONY: eco-image
+eco-image: top-eco1-final
+	mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_RESULTS)/6_final.def EDITS=$(ECO_EDITS) \
+	  MACRO_LEFS="$(SLICE_VIEWS)/mcf_slice.lef" IMAGE=$(IMAGES)/$(ECO_NAME)_cells.png \
+	  openroad -gui -no_init $(MCF_ROOT)/flow/eco_image.tcl > $(ECO_BUILD)/image.log 2>&1 || (tail -5 $(ECO_BUILD)/image.log; false)
+	grep "^new cells" $(ECO_BUILD)/image.log
+
 # EQUIVALENCE
 # The routed ECO netlist against the patched RTL, as the 1.0 levels are proved.
 .PHONY: eco-equivalence-routed

@@ -100,7 +100,8 @@ eco-layouts: top-eco1-gds
 
 # PICTURE
 # The new cells on the routed ECO top, gates in the first highlight colour and flops in the second.
-# Highlights are drawn only by the GUI, which runs here without a display.
+# Highlights are drawn only by the GUI, which runs here without a display. The GUI exits with 0 even
+# after an error, so success is its summary line, which a missing cell never reaches.
 .PHONY: eco-image
 eco-image: top-eco1-final
 	mkdir -p $(IMAGES)

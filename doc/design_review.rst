@@ -5,7 +5,7 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone. A second set of cases came from reading the plan again later. Each
 row gives the failing case, its severity, the fix now in the specification and
 the test or run that covers it. Bench runs are named by their ``+test``
-argument (``tb/README.rst``).
+argument (Testbench, Runs).
 
 First review
 ------------

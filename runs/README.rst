@@ -273,3 +273,14 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 22,200 placed
      - r08
+   * - release run
+     - 0e4a6fd on the build of b863fe9
+     - ``mcf``
+     - sign-off, release bars
+     - +129.8
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,173 placed
+     - r08

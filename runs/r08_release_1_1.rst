@@ -19,7 +19,7 @@ not cleared by the core reset, and issues the slice request from it. It also
 registers ``drained_q`` (``IDLE`` and every output credit back) for
 ``STATUS[2]``. ``mcf_distributor`` gives that credit count to the port as
 ``credits_full``. ``eco/mcf_eco1/tb.patch`` adds the bench's checks of the
-three changes to the twelve 1.0 runs (tb/README, Release 1.1).
+three changes to the twelve 1.0 runs (Testbench, Release 1.1).
 
 Synthesis of the patched RTL with the 1.0 script gave 12,918 cells against
 12,884, and 4,606 registers against 4,599.
@@ -221,8 +221,18 @@ time::
     SIGNOFF PASS mcf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mcf_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
+The 1.0 top's release run was then made alone on the same build, from a
+checkout of 0e4a6fd, in 53 minutes, most of them in DRC (3,152 s) beside the
+mutants (2,073 s)::
+
+    PASS  mutants      2 of 2 items passed, 2073 s
+    PASS  drc          3 of 3 items passed, 3152 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mcf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The ``record`` check of each found its figures within 2% of
-``runs/signoff.csv`` as the recorded run wrote them.
+``runs/signoff.csv`` as the recorded run wrote them. Between them the three
+runs are ``make release`` of the recorded build, made one target at a time.
 
 What the runs left out or estimated
 -----------------------------------
@@ -231,9 +241,8 @@ What the runs left out or estimated
   DRC on 504 of the top's 2,520 windows, no device-level LVS on this kit,
   SRAM power and drop on their typical views.
 - No sign-off mutant fell in the ECO's RTL lines. The new checks were seen to
-  fail on RTL variants made by hand instead (tb/README, Release 1.1). The
+  fail on RTL variants made by hand instead (Testbench, Release 1.1). The
   surviving mutants are those of 1.0 (top 4, 22, 23, 90, 102 and 109, slice
   12, 13 and 26).
 - The bench was run in the sign-off command's simulator, not in the one named
   in ``tools/``.
-- The 1.0 top's release run was not repeated for 1.1 (see Release runs).

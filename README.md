@@ -23,11 +23,9 @@ and reset simulations of the ECO database (run record Release 1.1 in
 `runs/`). All three read **SIGNOFF PASS**, all six own checks pass on each
 top, and nothing stands in `signoff/pending`. `make handoff` on the same
 build (commit e2eeae5) handed off the slice and the ECO top and passed its
-checks. The release runs on that build gave **SIGNOFF PASS** for `mcf_slice`
-and for `mcf_eco1`, each with its record check within 2%. The 1.0 top's
-release run was not repeated: with three release runs side by side the
-machine ran out of memory, and the 1.0 top's layout is byte-equal to release
-1.0's, whose release run passed.
+checks. The three release runs of `make release` on that build, made one at
+a time, gave **SIGNOFF PASS** for `mcf_slice` (commit 2cf07b4), `mcf_eco1`
+(2cf07b4) and `mcf` (0e4a6fd), each with its record check within 2%.
 
 | target | limit | measured (ECO top, 1.1) | verdict |
 | --- | --- | --- | --- |
@@ -75,6 +73,12 @@ top, signed off from commit b863fe9 (specification, Register-port ECO):
 - The interface gives the exact `clk` edge that decides whether a write
   acknowledged just before a core reset is applied again, and the bench
   checks both sides of it.
+
+![new cells of the ECO on the routed top](doc/images/mcf_eco1_cells.png)
+
+The picture shows the spine of the routed ECO top with the 30 new gates
+(green) and 7 new flops (yellow), drawn by `make eco-image` from the recorded
+build of b863fe9.
 
 The RTL and bench of 1.0 stay as they are: the changes are the patches in
 `eco/mcf_eco1/`, which `make eco-sources` applies to a copy. `make` still

@@ -9,6 +9,7 @@ JOBS ?= 8
 all: ci
 
 include flow/flow.mk
+include flow/grade.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/dftsim.mk

@@ -17,7 +17,7 @@ read_db $::env(RESULTS)/6_final.odb
 # The clock port gets no driving cell here, or the model would count its delay into every arc.
 set timing_views 1
 set clock_tree_built 1
-read_sdc $::env(MCF_ROOT)/constraints/mcf_slice.sdc
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS)/6_final.spef
 # The model carries the tree's own latency; the source latency stays out of it.

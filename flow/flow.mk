@@ -3,14 +3,25 @@ FLOW_BUILD ?= $(MCF_ROOT)/build/flow
 PYTHON ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(MCF_ROOT)/flow/flow.mk
+
+# SPEED GRADES
+# GRADE names a speed grade (1100 for 1.1 GHz); empty, the flow builds the released 1.0 levels. A
+# grade builds both levels in a build folder of its own (FLOW_BUILD), from its own config.mk and SDC,
+# flow/LEVEL_GRADE/config.mk and constraints/LEVEL_GRADE.sdc, which sets the period and reads the
+# level's 1.0 SDC. Without a grade every stage reads exactly the files that it read before.
+GRADE ?=
+G := $(if $(GRADE),_$(GRADE))
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(MCF_ROOT)/flow/flow.mk GRADE=$(GRADE)
 
 include $(MCF_ROOT)/tools/flow.mk
 
 RTL_SOURCES ?= $(filter %_pkg.sv,$(sort $(wildcard $(MCF_ROOT)/rtl/*.sv))) \
                $(filter-out %_pkg.sv,$(sort $(wildcard $(MCF_ROOT)/rtl/*.sv)))
 SLICE_RTL ?= $(filter-out %/mcf.sv,$(RTL_SOURCES))
-TOP_RTL ?= $(RTL_SOURCES)
+# The top's RTL folder: rtl/ for 1.0, the patched copy of the 1.1 function for the grade.
+TOP_RTL_DIR ?= $(MCF_ROOT)/rtl
+TOP_RTL ?= $(filter %_pkg.sv,$(sort $(wildcard $(TOP_RTL_DIR)/*.sv))) \
+           $(filter-out %_pkg.sv,$(sort $(wildcard $(TOP_RTL_DIR)/*.sv)))
 
 SLICE_BUILD := $(FLOW_BUILD)/mcf_slice
 TOP_BUILD := $(FLOW_BUILD)/mcf
@@ -32,7 +43,7 @@ define stage
 .PHONY: $(2)-$(3) run-$(2)-$(3) do-$(2)-$(3)
 $(2)-$(3): $(addprefix $(2)-,$(4))
 	@if $$(STAMP) check $(FLOW_BUILD)/$(1)/stamps/$(3) --files $(if $(5),$(FLOW_BUILD)/$(1)/stamps/$(5)) $(6) \
-	    --sections $(if $(strip $(7)),$(MCF_ROOT)/flow/$(1)/config.mk:$(strip $(7))) --outputs $(8) \
+	    --sections $(if $(strip $(7)),$(MCF_ROOT)/flow/$(1)$(G)/config.mk:$(strip $(7))) --outputs $(8) \
 	    $(if $(strip $(9)),"--text=$(strip $(9))"); then \
 	  echo "flow: $(1) $(3) unchanged"; \
 	else \
@@ -51,7 +62,7 @@ endef
 # $(call orfs,LEVEL,STAGE,TARGETS) runs steps of the stock flow for a level in its build folder.
 define orfs
 	cd $(FLOW_BUILD)/$(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(MCF_ROOT)/flow/$(1)/config.mk WORK_HOME=. NUM_CORES=$(NUM_CORES) \
+	  DESIGN_CONFIG=$(MCF_ROOT)/flow/$(1)$(G)/config.mk WORK_HOME=. NUM_CORES=$(NUM_CORES) \
 	  MCF_ROOT=$(MCF_ROOT) MCF_FLOORPLAN=$(FLOW_BUILD)/$(1)/floorplan MCF_NETLIST=$(FLOW_BUILD)/$(1)/synth/$(1).v \
 	  MCF_SLICE_VIEWS=$(SLICE_VIEWS) MCF_SLICE_GDS=$(slice_RESULTS)/6_final.gds \
 	  FIGURES_DIR=$(FLOW_BUILD)/$(1)/figures FIGURES_STAGE=$(2) MCF_REPORTS=$(FLOW_BUILD)/$(1)/final \
@@ -65,7 +76,7 @@ $(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(2)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_PLAN := $(addprefix $(FLOW_BUILD)/$(1)/floorplan/,floorplan.mk macros.tcl pins.tcl)
 
-$(call stage,$(1),$(2),floorplan,synth plan,synth,$$($(1)_PLAN) $(MCF_ROOT)/constraints/$(1).sdc \
+$(call stage,$(1),$(2),floorplan,synth plan,synth,$$($(1)_PLAN) $(MCF_ROOT)/constraints/$(1).sdc $(call grade_sdc,$(1)) \
   $(MCF_ROOT)/flow/scan_swap.tcl $(MCF_ROOT)/flow/$($(1)_PDN) $(MCF_ROOT)/flow/wire_rc.tcl $(MCF_ROOT)/flow/route_layers.tcl \
   $(MCF_ROOT)/flow/supply_sites.tcl $(MCF_ROOT)/flow/slice_pins.tcl $(MCF_ROOT)/flow/slice_feed_check.tcl \
   $$($(1)_BLOCK_VIEWS),\
@@ -85,16 +96,18 @@ $(call stage,$(1),$(2),gds,final,final,$$($(1)_BLOCK_GDS) $(MCF_ROOT)/scripts/ch
 .PHONY: $(2)-route
 $(2)-route: $(2)-eco
 
+# A grade's SDC is sourced where it stands, not copied, since it reads the 1.0 SDC beside it.
 do-$(2)-floorplan:
 	mkdir -p $$($(1)_RESULTS)
 	cp $(FLOW_BUILD)/$(1)/synth/$(1).v $$($(1)_RESULTS)/1_2_yosys.v
-	cp $(MCF_ROOT)/constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$(if $(G),echo "source $(MCF_ROOT)/constraints/$(1)$(G).sdc" >,cp $(MCF_ROOT)/constraints/$(1).sdc) \
+	  $$($(1)_RESULTS)/1_2_yosys.sdc
 	$$(call orfs,$(1),floorplan,do-1_synth do-floorplan)
 
 do-$(2)-place:
 	$$(call orfs,$(1),place,do-place)
 	mkdir -p $(FLOW_BUILD)/$(1)/place
-	cd $(FLOW_BUILD)/$(1)/place && MCF_ROOT=$(MCF_ROOT) DESIGN=$(1) RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	cd $(FLOW_BUILD)/$(1)/place && MCF_ROOT=$(MCF_ROOT) DESIGN=$(1) PLACE_SDC=$(MCF_ROOT)/constraints/$(1)$(G).func.sdc RESULTS=$$($(1)_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  BLOCK_LIBS="$$($(1)_BLOCK_LIBS_SS)" $$(pnr_run) -threads $(NUM_CORES) $(MCF_ROOT)/flow/place_report.tcl \
 	  > place_report.log 2>&1 || (tail -20 place_report.log; false)
 	$(PYTHON) $(MCF_ROOT)/scripts/check_layout.py $(1) --plan $(FLOW_BUILD)/$(1)/floorplan/floorplan.json \
@@ -130,33 +143,42 @@ do-$(2)-gds:
 	$(if $($(1)_BLOCK_GDS),$(PYTHON) $(MCF_ROOT)/scripts/check_gds_merge.py $$($(1)_RESULTS)/6_final.gds $($(1)_BLOCK_GDS))
 endef
 comma := ,
+# $(call grade_sdc,LEVEL) are a grade's own SDC files, which the stages read beside the 1.0 one.
+grade_sdc = $(if $(G),$(sort $(wildcard $(MCF_ROOT)/constraints/$(1)$(G).*sdc)))
 
 # SLICE
 .PHONY: slice-plan
 mcf_slice_PDN := pdn_slice.tcl
 
-$(eval $(call stage,mcf_slice,slice,synth,,,$(SLICE_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc,,\
+$(eval $(call stage,mcf_slice,slice,synth,,,$(SLICE_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc \
+  $(call grade_sdc,mcf_slice),,\
   $(SLICE_BUILD)/synth/mcf_slice.v))
 
 do-slice-synth:
 	mkdir -p $(SLICE_BUILD)/synth
-	$(call synthesize,mcf_slice,$(MCF_ROOT)/constraints/mcf_slice.sdc,$(SLICE_RTL),$(SLICE_BUILD)/synth)
+	$(call synthesize,mcf_slice,$(MCF_ROOT)/constraints/mcf_slice$(G).sdc,$(SLICE_RTL),$(SLICE_BUILD)/synth)
 
 # The plan writes only the files whose content changes, and the floorplan stage compares those.
+# A speed grade keeps the 1.0 outline: its plan is drawn from the 1.0 netlist's cell area (7,578.05 um2,
+# synthesis of the 1.0 slice), which gives the 1.0 die, macro places and pins whatever the grade's
+# netlist adds. The [frozen] check of the grade's sign-off compares outline and pins with 1.0's.
+SLICE_1P0_CELL_AREA := 7578.05
+slice_plan_area = $(if $(G),--cell-area $(SLICE_1P0_CELL_AREA),--cells $(SLICE_BUILD)/synth/cells.rpt)
+
 slice-plan: slice-synth
-	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf_slice --cells $(SLICE_BUILD)/synth/cells.rpt --out $(SLICE_BUILD)/floorplan
+	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf_slice $(slice_plan_area) --out $(SLICE_BUILD)/floorplan
 
 $(eval $(call level,mcf_slice,slice))
 
 # Views are written one corner a session, since with several corners loaded every view gets the slow
 # clock-to-output. They come from the routed layout and its extracted parasitics.
-$(eval $(call stage,mcf_slice,slice,views,final,final,$(MCF_ROOT)/flow/abstract.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc,,\
+$(eval $(call stage,mcf_slice,slice,views,final,final,$(MCF_ROOT)/flow/abstract.tcl $(MCF_ROOT)/constraints/mcf_slice.sdc $(call grade_sdc,mcf_slice),,\
   $(SLICE_VIEW_FILES)))
 
 do-slice-views:
 	mkdir -p $(SLICE_VIEWS)
 	for corner in ss tt ff; do \
-	  cd $(SLICE_VIEWS) && VIEW_CORNER=$$corner MCF_ROOT=$(MCF_ROOT) RESULTS=$(mcf_slice_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  cd $(SLICE_VIEWS) && VIEW_CORNER=$$corner VIEW_SDC=$(MCF_ROOT)/constraints/mcf_slice$(G).sdc RESULTS=$(mcf_slice_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(pnr_run) $(MCF_ROOT)/flow/abstract.tcl > abstract_$$corner.log 2>&1 || (tail -20 abstract_$$corner.log; exit 1); \
 	done
 	grep -h "^view" $(SLICE_VIEWS)/abstract_*.log
@@ -184,7 +206,7 @@ mcf_BLOCK_LIBS_FF := $(SLICE_VIEWS)/mcf_slice_ff.lib
 mcf_BLOCK_LEFS := $(SLICE_VIEWS)/mcf_slice.lef
 mcf_BLOCK_GDS := $(SLICE_BUILD)/results/asap7/mcf_slice/base/6_final.gds
 
-$(eval $(call stage,mcf,top,synth,,,$(TOP_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf.sdc \
+$(eval $(call stage,mcf,top,synth,,,$(TOP_RTL) $(MCF_ROOT)/tools/synth.tcl $(MCF_ROOT)/constraints/mcf.sdc $(call grade_sdc,mcf) \
   $(mcf_BLOCK_LEFS) $(mcf_BLOCK_LIBS_SS),,$(TOP_BUILD)/synth/mcf.v))
 top-synth: slice-views
 
@@ -193,7 +215,7 @@ do-top-synth: export BLOCK_LIBS = $(mcf_BLOCK_LIBS_SS)
 do-top-synth: export BLOCK_LEFS = $(mcf_BLOCK_LEFS)
 do-top-synth:
 	mkdir -p $(TOP_BUILD)/synth
-	$(call synthesize,mcf,$(MCF_ROOT)/constraints/mcf.sdc,$(TOP_RTL),$(TOP_BUILD)/synth)
+	$(call synthesize,mcf,$(MCF_ROOT)/constraints/mcf$(G).sdc,$(TOP_RTL),$(TOP_BUILD)/synth)
 
 top-plan: slice-views
 	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf --slice-lef $(SLICE_VIEWS)/mcf_slice.lef --out $(TOP_BUILD)/floorplan

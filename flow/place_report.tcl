@@ -16,7 +16,8 @@ if {[info exists ::env(BLOCK_LIBS)]} {
   }
 }
 read_db $::env(RESULTS)/3_place.odb
-read_sdc $::env(MCF_ROOT)/constraints/$design.func.sdc
+# The level's functional constraints, the grade's where a grade is built.
+read_sdc $::env(PLACE_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -10,6 +10,7 @@ all: ci
 
 include flow/flow.mk
 include flow/grade.mk
+include flow/released.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/dftsim.mk

@@ -80,8 +80,8 @@ sign-off (Design review, Review of the register-port ECO). The bench patch
 then in hand was the 1.0 bench, three rows of the interface were inexact, and
 a register-reset pulse shorter than a ``reg_clk`` cycle may replay an
 abandoned access in the 1.0 RTL. The interface was corrected, the bench patch
-was written from it by another hand than the RTL, and the short pulse stays
-listed as a known weakness.
+was written from the corrected interface, separately from the RTL patch, and
+the short pulse stays listed as a known weakness.
 
 The clean run
 -------------

@@ -2,9 +2,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all model-test cases bench bench-slice function eco-bench eco-function ci ci-slice-place ci-layout-check \
-        ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft ci-selftest ci-placed-selftest \
-        ci-feed-selftest ci-sources-selftest clean
+.PHONY: all model-test cases bench bench-slice function eco-bench eco-function grade-bench grade-bench-slice \
+        ci ci-slice-place ci-layout-check ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft \
+        ci-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest clean
 
 all: ci
 
@@ -39,6 +39,13 @@ eco-bench: eco-sources
 eco-function: eco-sources
 	$(SIGNOFF) run signoff/mcf_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out build/signoff/function-mcf_eco1
+
+# The 1.1 GHz grade's bench runs at its own period, on the 1.0 slice RTL and the 1.1 top.
+grade-bench-slice:
+	$(SIGNOFF) run signoff/mcf_slice_1100.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_slice_1100
+
+grade-bench: eco-sources
+	$(SIGNOFF) run signoff/mcf_1100.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_1100
 
 # CONTINUOUS INTEGRATION
 # The slice runs through placement, with its legality, macros and supplies checked, its netlist

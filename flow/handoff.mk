@@ -23,6 +23,7 @@ mcf_HANDOFF_FROM := $(SLICE_VIEW_FILES)
 # LAYOUTS AND SIGN-OFF RUNS
 # The top is handed off from its functional ECO, the slice from its 1.0 layout. Setting the top's
 # results folder, netlist, configuration and sign-off run to those of mcf hands off the 1.0 top.
+# handoff-1100 hands off the 1.1 GHz grade into a folder of its own (see below).
 mcf_HANDOFF_RESULTS ?= $(ECO_RESULTS)
 mcf_HANDOFF_NETLIST ?= $(HANDOFF_DIR)/mcf/mcf.v
 mcf_HANDOFF_CONFIG ?= signoff/$(ECO_NAME).toml
@@ -53,7 +54,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF_LAYOUTS)
 	  log=$(HANDOFF_DIR)/logs/$*/views_$$corner.log; \
 	  echo "handoff: $* views at $$corner"; \
 	  DESIGN=$* VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_HANDOFF_RESULTS) \
-	    MACRO_LIBS="$($*_HANDOFF_LIBS)" SDC=$(MCF_ROOT)/constraints/$*.sdc \
+	    MACRO_LIBS="$($*_HANDOFF_LIBS)" SDC=$(MCF_ROOT)/constraints/$*$(G).sdc \
 	    SPEF=$(HANDOFF_DIR)/$*/$*_rc$(firstword $(EXTRACTION_MODELS)).spef HANDOFF=$(HANDOFF_DIR)/$* \
 	    $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
@@ -66,9 +67,10 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF_LAYOUTS)
 	@mkdir -p $(HANDOFF_DIR)/$*/constraints
 	@for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_DIR)/logs/$*/sdc_$$mode.log; \
-	  echo "handoff: $* $$mode constraints"; \
+	  sdc=$(MCF_ROOT)/constraints/$*$(G).$$mode.sdc; test -f $$sdc || sdc=$(MCF_ROOT)/constraints/$*.$$mode.sdc; \
+	  echo "handoff: $* $$mode constraints from $$(basename $$sdc)"; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_HANDOFF_RESULTS) MACRO_LIBS="$($*_HANDOFF_LIBS)" \
-	    SPEF=$(HANDOFF_DIR)/$*/$*_signoff_ss.spef SDC=$(MCF_ROOT)/constraints/$*.$$mode.sdc \
+	    SPEF=$(HANDOFF_DIR)/$*/$*_signoff_ss.spef SDC=$$sdc \
 	    RESOLVED=$(HANDOFF_DIR)/$*/constraints/$*.$$mode.resolved.sdc \
 	    $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	done
@@ -80,7 +82,7 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF_LAYOUTS)
 # at the register that at_mean_arrival picks. The check fails on a port that either side lacks or a
 # report it can't read.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
-HANDOFF_SDC = $(MCF_ROOT)/constraints/mcf.func.sdc
+HANDOFF_SDC = $(MCF_ROOT)/constraints/mcf$(G).func.sdc
 
 handoff-check: handoff-mcf
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -154,3 +156,16 @@ handoff-sdc-selftest: handoff-mcf handoff-mcf_slice
 	  elif ! grep -q "^mcf func setup SS: in_valid differs" $(HANDOFF_SDC_SELFTEST)/compare.log; then \
 	    echo "sdc comparison failed without naming in_valid"; false; \
 	  else echo "sdc comparison fails on the raised budget, as it must"; fi
+
+# SPEED GRADE 1.1 GHZ
+# The grade's views, from its own build, constraints and sign-off runs, into build/handoff-1100, with
+# the same checks. Its layouts are made first, outside the sub-make.
+HANDOFF_1100 = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(GRADE_NAME) FLOW_BUILD=$(GRADE_BUILD) \
+  HANDOFF_DIR=$(MCF_ROOT)/build/handoff-$(GRADE_NAME) HANDOFF_LAYOUTS= \
+  mcf_HANDOFF_RESULTS=$(GRADE_BUILD)/mcf/results/asap7/mcf/base mcf_HANDOFF_CONFIG=signoff/mcf_1100.toml \
+  mcf_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_1100 mcf_slice_HANDOFF_CONFIG=signoff/mcf_slice_1100.toml \
+  mcf_slice_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_slice_1100
+.PHONY: handoff-1100
+
+handoff-1100: grade-layouts
+	$(HANDOFF_1100) handoff

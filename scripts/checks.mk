@@ -7,10 +7,18 @@ MEASURE ?= $(CHECKS_ROOT)/build/measure
 SIGNOFF_RUNS ?= $(CHECKS_ROOT)/build/signoff
 CHECK_CASES := $(CHECKS_ROOT)/tests/cases/checks
 SELFTEST := $(MEASURE)/selftest
-# The top's configuration: mcf for the 1.0 layout, mcf_eco1 for the ECO database.
+# The top's configuration: mcf for the 1.0 layout, mcf_eco1 for the ECO database, mcf_1100 for the
+# 1.1 GHz grade, whose slice is mcf_slice_1100. A grade keeps the 1.0 outline, so its slice's
+# utilization is reported and not held to the 1.0 target (FLOORPLAN_OPTIONS = --kept-outline).
 TOP_CONFIG ?= mcf
+BLOCK_CONFIG ?= mcf_slice
 TOP_RUN := $(SIGNOFF_RUNS)/$(TOP_CONFIG)
-BLOCK_RUN := $(SIGNOFF_RUNS)/mcf_slice
+BLOCK_RUN := $(SIGNOFF_RUNS)/$(BLOCK_CONFIG)
+BLOCK_CELLS ?= $(CHECKS_ROOT)/build/flow/mcf_slice/synth/cells.rpt
+BLOCK_LEF ?= $(CHECKS_ROOT)/build/flow/mcf_slice/abstract/mcf_slice.lef
+FLOORPLAN_OPTIONS ?=
+FLAT_SDC_func ?= $(CHECKS_ROOT)/constraints/mcf.func.sdc
+FLAT_SDC_shift ?= $(CHECKS_ROOT)/constraints/mcf.shift.sdc
 
 OWN_CHECKS := flat_timing slvt_share idle_power_ratio ir_sum floorplan_targets latency
 
@@ -42,7 +50,7 @@ define flat_session
 	  $(timer_run) $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(1)/$(2)_$(3).log 2>&1 || true
 endef
 
-flat_run = $(call flat_session,$(MEASURE)/flat,$(1),$(2),$(CHECKS_ROOT)/constraints/mcf.$(1).sdc, \
+flat_run = $(call flat_session,$(MEASURE)/flat,$(1),$(2),$(FLAT_SDC_$(1)), \
   $(TOP_RUN)/layout/final.v,$(BLOCK_RUN)/layout/final.v, \
   $(TOP_RUN)/parasitics/$(2).spef,$(BLOCK_RUN)/parasitics/$(2).spef)
 
@@ -58,11 +66,11 @@ flat-sessions:
 idle_run = $(SIGNOFF) run signoff/$(1).toml --only power -j 4 -D power_run=idle -D power_window=idle \
   --out $(MEASURE)/idle/$(1) > $(MEASURE)/idle/$(1).log 2>&1
 
-idle-power: $(MEASURE)/idle/mcf_slice/report.json $(MEASURE)/idle/$(TOP_CONFIG)/report.json
+idle-power: $(MEASURE)/idle/$(BLOCK_CONFIG)/report.json $(MEASURE)/idle/$(TOP_CONFIG)/report.json
 
-$(MEASURE)/idle/mcf_slice/report.json: $(wildcard $(BLOCK_RUN)/report.json)
+$(MEASURE)/idle/$(BLOCK_CONFIG)/report.json: $(wildcard $(BLOCK_RUN)/report.json)
 	@mkdir -p $(MEASURE)/idle
-	-cd $(CHECKS_ROOT) && $(call idle_run,mcf_slice)
+	-cd $(CHECKS_ROOT) && $(call idle_run,$(BLOCK_CONFIG))
 
 $(MEASURE)/idle/$(TOP_CONFIG)/report.json: $(wildcard $(TOP_RUN)/report.json)
 	@mkdir -p $(MEASURE)/idle
@@ -75,12 +83,13 @@ own_slvt_share = $(call measure,slvt_share) --top $(TOP_RUN)/layout/final.v \
   --block $(BLOCK_RUN)/layout/final.v --out $(MEASURE)/slvt_share.json
 own_idle_power_ratio = $(call measure,idle_power_ratio) \
   --top-workload $(TOP_RUN)/report.json --block-workload $(BLOCK_RUN)/report.json \
-  --top-idle $(MEASURE)/idle/$(TOP_CONFIG)/report.json --block-idle $(MEASURE)/idle/mcf_slice/report.json \
+  --top-idle $(MEASURE)/idle/$(TOP_CONFIG)/report.json --block-idle $(MEASURE)/idle/$(BLOCK_CONFIG)/report.json \
   --out $(MEASURE)/idle_power_ratio.json
 own_ir_sum = $(call measure,ir_sum) --top $(TOP_RUN)/report.json --block $(BLOCK_RUN)/report.json \
   --out $(MEASURE)/ir_sum.json
 own_floorplan_targets = $(call measure,floorplan_targets) --top-def $(TOP_RUN)/layout/final.def \
-  --block-def $(BLOCK_RUN)/layout/final.def --out $(MEASURE)/floorplan_targets.json
+  --block-def $(BLOCK_RUN)/layout/final.def --cells $(BLOCK_CELLS) --block-lef $(BLOCK_LEF) $(FLOORPLAN_OPTIONS) \
+  --out $(MEASURE)/floorplan_targets.json
 own_latency = $(call measure,latency) --report $(TOP_RUN)/report.json --out $(MEASURE)/latency.json
 
 own-flat-timing: flat-sessions

@@ -13,6 +13,8 @@ STEPS = [
     ("function-mcf_slice", ["signoff", "run", "signoff/mcf_slice.toml", "--only", "lock,design,bench",
                             "-j", "12", "--out", "build/ci/function-mcf_slice"]),
     ("function-mcf_eco1", ["make", "eco-bench", "JOBS=12"]),
+    ("function-mcf_slice_1100", ["make", "grade-bench-slice", "JOBS=12"]),
+    ("function-mcf_1100", ["make", "grade-bench", "JOBS=12"]),
     ("place-mcf_slice", ["make", "ci-slice-place"]),
     ("layout-check-mcf_slice", ["make", "ci-layout-check"]),
     ("equivalence-mcf_slice", ["make", "ci-slice-equiv"]),

@@ -130,7 +130,9 @@ bad_floorplan_targets = $(call measure,floorplan_targets) --top-def $(CHECK_CASE
   --block-lef $(CHECK_CASES)/floorplan_targets/mcf_slice.lef --out $(SELFTEST)/floorplan_targets.json
 bad_latency = $(call measure,latency) --report $(CHECK_CASES)/latency/mcf.json --out $(SELFTEST)/latency.json
 
+# The floorplan check of a grade, which keeps the 1.0 outline, must still fail on the wide channel.
 check-selftest: selftest-flat-sessions
 	@passed=0; failed=0; \
 	$(foreach check,$(OWN_CHECKS),$(call tally,$(check),$(bad_$(check)),1)) \
+	$(call tally,floorplan_targets_kept_outline,$(bad_floorplan_targets) --kept-outline,1) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -36,7 +36,10 @@ mcf_slice_HANDOFF_SIGNOFF := $(MCF_ROOT)/build/signoff/mcf_slice
 .PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-,$(HANDOFF_LEVELS)) \
         $(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS))
 
-handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check handoff-sdc-check
+# The 1.1 GHz grade is handed off as well (HANDOFF_GRADES, empty in its own sub-make).
+HANDOFF_GRADES ?= handoff-1100
+
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check handoff-sdc-check $(HANDOFF_GRADES)
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF_LAYOUTS)
 	@test -n "$(EXTRACTION_MODELS)" || { echo "handoff: no extraction model in $(EXTRACTION_RULES)"; exit 1; }
@@ -161,7 +164,7 @@ handoff-sdc-selftest: handoff-mcf handoff-mcf_slice
 # The grade's views, from its own build, constraints and sign-off runs, into build/handoff-1100, with
 # the same checks. Its layouts are made first, outside the sub-make.
 HANDOFF_1100 = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(GRADE_NAME) FLOW_BUILD=$(GRADE_BUILD) \
-  HANDOFF_DIR=$(MCF_ROOT)/build/handoff-$(GRADE_NAME) HANDOFF_LAYOUTS= \
+  HANDOFF_DIR=$(MCF_ROOT)/build/handoff-$(GRADE_NAME) HANDOFF_LAYOUTS= HANDOFF_GRADES= \
   mcf_HANDOFF_RESULTS=$(GRADE_BUILD)/mcf/results/asap7/mcf/base mcf_HANDOFF_CONFIG=signoff/mcf_1100.toml \
   mcf_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_1100 mcf_slice_HANDOFF_CONFIG=signoff/mcf_slice_1100.toml \
   mcf_slice_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_slice_1100

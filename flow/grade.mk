@@ -18,3 +18,13 @@ grade-top-%: eco-sources
 
 grade-layouts: eco-sources
 	$(GRADE_MAKE) slice-gds slice-views top-gds
+
+# PICTURES
+.PHONY: grade-images
+
+grade-images: grade-layouts
+	mkdir -p $(IMAGES)
+	$(call picture,$(GRADE_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def,mcf_slice_1100_routed.png,\
+	  $(SRAM_LEFS),$(GRADE_BUILD)/mcf_slice/images.log,routed)
+	$(call picture,$(GRADE_BUILD)/mcf/results/asap7/mcf/base/6_final.def,mcf_1100_routed.png,\
+	  $(GRADE_BUILD)/mcf_slice/abstract/mcf_slice.lef,$(GRADE_BUILD)/mcf/images.log,routed)

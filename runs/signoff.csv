@@ -19,6 +19,26 @@ mcf,setup_slack_ns,0.129805
 mcf,synth_cells,12876
 mcf,timed_endpoints,21990
 mcf,wire_length_um,452733
+mcf_1100,bench_cycles,32739
+mcf_1100,bench_idle_from_ns,433.6
+mcf_1100,bench_idle_to_ns,3163.6
+mcf_1100,bench_in_samples_per_kcycle,4000
+mcf_1100,bench_latency_cycles,7114
+mcf_1100,bench_steady_from_ns,7798.8
+mcf_1100,bench_steady_to_ns,22690.9
+mcf_1100,cell_area_um2,3236.83
+mcf_1100,core_area_um2,15578.4
+mcf_1100,die_area_um2,246344
+mcf_1100,excepted_endpoints,656
+mcf_1100,exceptions,19
+mcf_1100,hold_slack_ns,0.010261
+mcf_1100,max_delays_ns,3.409
+mcf_1100,period_ns,0.909
+mcf_1100,power_mw,707.618
+mcf_1100,setup_slack_ns,0.069796
+mcf_1100,synth_cells,12904
+mcf_1100,timed_endpoints,22018
+mcf_1100,wire_length_um,450469
 mcf_eco1,bench_cycles,32673
 mcf_eco1,bench_idle_from_ns,442.5
 mcf_eco1,bench_idle_to_ns,3442.5
@@ -58,3 +78,22 @@ mcf_slice,setup_slack_ns,0.063355
 mcf_slice,synth_cells,51869
 mcf_slice,timed_endpoints,49146
 mcf_slice,wire_length_um,454736
+mcf_slice_1100,bench_cycles,32739
+mcf_slice_1100,bench_idle_from_ns,433.6
+mcf_slice_1100,bench_idle_to_ns,3163.6
+mcf_slice_1100,bench_in_samples_per_kcycle,4000
+mcf_slice_1100,bench_latency_cycles,7114
+mcf_slice_1100,bench_steady_from_ns,7798.8
+mcf_slice_1100,bench_steady_to_ns,22690.9
+mcf_slice_1100,cell_area_um2,9629.22
+mcf_slice_1100,core_area_um2,26239.3
+mcf_slice_1100,die_area_um2,27657.7
+mcf_slice_1100,excepted_endpoints,0
+mcf_slice_1100,exceptions,2
+mcf_slice_1100,hold_slack_ns,0.014448
+mcf_slice_1100,period_ns,0.909
+mcf_slice_1100,power_mw,86.1827
+mcf_slice_1100,setup_slack_ns,0.050192
+mcf_slice_1100,synth_cells,53654
+mcf_slice_1100,timed_endpoints,49146
+mcf_slice_1100,wire_length_um,469036

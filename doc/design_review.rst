@@ -278,6 +278,79 @@ the patched RTL and on paper.
      - possible fault, outside the ECO
      - Not changed by this ECO, see Known weaknesses.
 
+Review of the 1.1 GHz grade
+---------------------------
+
+The grade of release 1.2 runs the same RTL at 909 ps (specification, 1.1 GHz
+grade). We read the constraints, the flow and the floorplan scripts for what
+depends on the period, and timed the routed 1.0 layouts at 909 ps before the
+first grade build (run record Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+   * - GR1
+     - At 909 ps the nearest ``clk`` and ``reg_clk`` edges are 1 ps apart
+       (10,000 = 11 x 909 + 1), where at 1.0 ns they met every core cycle.
+       Every path between the two clocks without its own bound is timed
+       across 1 ps. The flow leaves ``scan_en`` free, so it reached the
+       register clock's flops that way, and the first grade top missed by
+       614 ps at its final report.
+     - blocks closure
+     - The grade's flow SDC bounds ``scan_en`` into the register clock's
+       flops by one core period. Functional mode holds ``scan_en`` low and
+       shift mode runs both clocks at 10 ns, so sign-off never sees the path.
+   * - GR2
+     - The handshake crossings are bounded by 1,000 ps, written as one core
+       period. At the grade that bound is a period and 91 ps.
+     - looser constraint
+     - The grade's SDC restates the four bounds at its own period.
+   * - GR3
+     - The slice plan sizes the outline from the netlist's cell area, so a
+       grade netlist built for speed can move the outline, the macros and
+       the pins away from the slice sites of the 1.0 top.
+     - breaks the drop-in
+     - The grade's plan is drawn from the 1.0 netlist's area, and both grade
+       configurations freeze ports, pins, pin order and outline against the
+       routed 1.0 databases.
+   * - GR4
+     - A grade built in the same flow could rebuild or change the released
+       layouts.
+     - breaks the releases
+     - The grade builds in a folder of its own, and ``make signoff`` compares
+       the released views with a committed manifest of hashes.
+
+New checks of release 1.2 and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - run
+   * - ``[frozen]`` ports, pins, pin order and outline of both grade levels
+       (GR3)
+     - the grade's whole sign-off runs of the clean run (run record
+       Release 1.2)
+   * - grade timing with the restated crossing bounds (GR1, GR2)
+     - the same runs, ``slack``, ``constrained`` and ``exceptions``
+   * - ``make released-views`` (GR4)
+     - the clean run, 13 of 13 files unchanged; seen to fail on one changed
+       byte of the slice GDS (``released-views-selftest``)
+   * - own checks on the grade (flat timing and skew, SLVT, idle power, drop
+       shares, channels, latency)
+     - ``make signoff-1100`` of the clean run
+   * - floorplan check with the outline kept from 1.0
+     - the same run; seen to fail on the wide channel of its bad input
+       (``check-selftest`` in CI)
+   * - routed equivalence, scan shift and four-state reset on the grade
+     - the same run
+
 State at release
 ----------------
 

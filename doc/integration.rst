@@ -779,6 +779,45 @@ itself should expect differences of that size. ``make handoff-sdc-selftest``
 must see the check fail on a copy of the top's functional resolved SDC with
 the setup budget of ``in_valid`` raised from 450 to 600 ps.
 
+1.1 GHz grade
+-------------
+
+Release 1.2 adds a grade at 1.1 GHz (``clk`` at 909 ps) with the 1.1
+function (Faujasite-MCF specification, 1.1 GHz grade). It drops into the
+place of the 1.0 block: the outline, the ports, the pin shapes and the pin
+order of both levels are those of the routed 1.0 databases, as the grade's
+frozen checks confirm, so the chip floorplan, the bump plan, the supply pins
+and the pin tables above hold unchanged. Both hand-off abstracts of the
+grade, ``mcf.lef`` and ``mcf_slice.lef``, are byte-equal to those of release
+1.1.
+
+What changes for integration:
+
+- The Liberty views. Each is written as for 1.0 (one corner a session,
+  without driving cells), from the grade's layout and SDC. The slice view's
+  clock latency is 165.6 to 217.3 ps at SS and 100.7 to 143.7 ps at FF,
+  against 170.6 to 219.8 and 106.4 to 138.7 ps at 1.0. The chip must time the
+  grade with its own views and its own resolved SDCs, which set ``clk`` to
+  909 ps and the register handshake bounds to 909 ps.
+- The sample-port budgets stay 450 ps in and 400 ps out, in picoseconds, so
+  the chip's paths to and from the block keep their 1.0 budgets.
+- Power. The block takes about 0.71 W on the workload at TT (about 1.01 A on
+  each rail), against 0.64 W, and a slice 86.2 mW against 78.4 mW, of which
+  52.7 mW in its SRAMs (typical view, an estimate). The static drop at that
+  power is 0.36% inside a slice and 0.64% on the top grid, 1.00% added
+  (limit 3%, shares 0.5% and 2.5%). A bump plan coarser than 40 um needs the
+  grade's drop run again, since the pitches of Coarser bump plans were judged
+  at 1.0 power.
+- Leakage is 2.30 mW a slice at TT, as at 1.0 within 1%. The grade uses
+  SLVT on 6.1% of its cells, against 4.3%.
+
+``make handoff`` writes the grade's views into ``build/handoff-1100`` with
+the same files, manifest and checks as the released levels
+(``make handoff-1100`` alone). On the clean build of c3dc473 the top's
+Liberty views agreed with its layout within 9.0 ps at SS and 5.4 ps at FF
+without the CRPR credit, and the resolved SDCs timed every port of both
+levels within 0.8 ps of sign-off (run record Release 1.2).
+
 Open items
 ----------
 

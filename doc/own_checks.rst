@@ -132,13 +132,19 @@ final DEF, six in all. A negative gap (an overlap) also fails. The DEF and LEF
 readers are the layout check's own (``scripts/check_layout.py``), which holds
 the planned floorplan to the same limits in CI.
 
+The 1.1 GHz grade keeps the 1.0 outline, so its plan is not sized from its
+own netlist. With ``--kept-outline`` the check reports the grade slice's
+starting utilization without judging it, and judges the channels as before.
+
 Running
 -------
 
 ``make own-checks`` runs the four flat sessions, the idle power runs where
 they are out of date, and then every check, and ends with one line
 ``N passed, N failed``. ``make own-NAME`` runs one check (``own-ir-sum`` for
-``ir_sum``).
+``ir_sum``). ``TOP_CONFIG`` and ``BLOCK_CONFIG`` name the sign-off runs that
+the checks read; ``make grade-own-checks`` sets them, the slice's cell report
+and abstract, the functional SDC and ``--kept-outline`` for the 1.1 GHz grade.
 
 A miss that is accepted for now is listed in ``signoff/pending`` with its
 figure, under a key without a colon, for example::
@@ -174,6 +180,9 @@ unread file gives 2 and fails the self-test too.
    * - ``floorplan_targets``
      - a slice core filled to 64%, and one column 20 um from its neighbour
      - both targets missed
+   * - ``floorplan_targets --kept-outline``
+     - the same input
+     - the channel missed
    * - ``latency``
      - a top report whose latency reads 7,115 cycles in one run
      - not D

@@ -895,3 +895,38 @@ synthesized patch before the first ECO sign-off run:
      - a net is routed again only where it reaches a pin of an added or
        removed cell, 172 pins on the added cells and about 3 on each removed
        gate
+
+1.1 GHz grade
+-------------
+
+Release 1.2 adds a speed grade for high-frame-rate systems, with ``clk`` at
+909 ps and the 1.1 function (the register-port ECO). It drops into the place
+of the 1.0 block on the chip: each level keeps the 1.0 outline, ports, pin
+shapes and pin order, so the top's slice sites, channels, bump plan and the
+slice LEF stand unchanged. The slice comes from the 1.0 slice RTL and the top
+from the patched copy that the ECO synthesizes, with no RTL change of its
+own. The bench, the model, D = 7,114 cycles and the input rate of 4 samples a
+cycle are those of 1.0, now at 909 ps.
+
+Everything but the core period stays: uncertainty, OCV, ``reg_clk`` at
+10 ns, scan shift at 100 MHz, the sample-port budgets in picoseconds (450 ps
+in, 400 ps out, 4 ns on the register port), the slice's 300 ps port budgets,
+the drop shares, the layers and the cell ceilings. The sample ports keep their
+budgets because the delay outside the block does not shrink with the period,
+so they leave about 410 ps from pin to register where 1.0 left 500 ps. The
+tile-store read path has 909 ps and about 510 ps for the side select and its
+wire.
+
+The grade builds both levels again in ``build/flow-1100`` from its own
+``config.mk`` and SDC, and the released builds stay as they are. Synthesis
+targets 909 ps, and the flow's repairs may use SLVT within the 32% limit. The
+slice plan is drawn from the 1.0 netlist's cell area (7,578 um2), which gives
+the 1.0 die of 168.48 x 164.16 um whatever the grade's netlist adds, so the
+slice's starting utilization is reported beside the 1.0 figure of 52.2% and
+not set again.
+
+At 909 ps the nearest edges of ``clk`` and ``reg_clk`` are 1 ps apart. Every
+path between the two clocks is bounded by its own exception, and the four
+handshake bounds of one core period become 909 ps. In the flow, where
+``scan_en`` is left free so that the shift paths get hold repair, its paths
+into the register clock's flops get one core period as well.

@@ -284,3 +284,102 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 22,173 placed
      - r08
+   * - 1.0 layout timed at 909 ps
+     - 9df89aa on the 1.0 layout
+     - ``mcf_slice``
+     - slack and clocks only
+     - -27.6
+     - -879
+     - +14.7
+     - none
+     - 0
+     - 64,350 placed
+     - r09
+   * - 1.0 layout timed at 909 ps
+     - 9df89aa on the 1.0 layout
+     - ``mcf``
+     - slack and clocks only
+     - +38.8 (slice minimum period -37.4)
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 22,173 placed
+     - r09
+   * - first grade build, period alone
+     - before 9df89aa
+     - ``mcf``, 909 ps
+     - GDS, flow report
+     - -614.1 (flow)
+     - not read
+     - +10.6 (flow)
+     - not read
+     - not read
+     - 20,658 placed
+     - r09
+   * - second grade build, work sign-off
+     - 9df89aa
+     - ``mcf_slice_1100``
+     - layout and timing checks, frozen
+     - +50.2
+     - 0
+     - +14.4
+     - none
+     - 0
+     - 66,708 placed
+     - r09
+   * - second grade build, work sign-off
+     - 9df89aa
+     - ``mcf_1100``
+     - layout and timing checks, frozen
+     - +69.8
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 19,664 placed
+     - r09
+   * - clean ``make signoff-1100``, recorded
+     - c3dc473
+     - ``mcf_slice_1100``
+     - sign-off
+     - +50.2
+     - 0
+     - +14.4
+     - none
+     - 0
+     - 66,708 placed
+     - r09
+   * - clean ``make signoff-1100``, recorded
+     - c3dc473
+     - ``mcf_1100``
+     - sign-off
+     - +69.8
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 19,664 placed
+     - r09
+   * - release run
+     - 07d6d7a on the build of c3dc473
+     - ``mcf_slice_1100``
+     - sign-off, release bars
+     - +50.2
+     - 0
+     - +14.4
+     - none
+     - 0
+     - 66,708 placed
+     - r09
+   * - release run
+     - 07d6d7a on the build of c3dc473
+     - ``mcf_1100``
+     - sign-off, release bars
+     - +69.8
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 19,664 placed
+     - r09

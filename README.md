@@ -4,8 +4,9 @@ Faujasite-MCF is the motion-compensated clutter filter of an ultrasound imaging
 processor. It sits between the receive beamformer and the colour and power
 Doppler estimator, takes four 16-bit I/Q samples per cycle at 1.0 GHz (1.1 GHz
 in the grade of release 1.2), estimates tissue motion by block matching
-against the first of 16 slow-time frames, realigns each pixel's ensemble, removes clutter with a second-order
-polynomial-regression wall filter and maps the result back. It is built on
+against the first of 16 slow-time frames, realigns each pixel's ensemble,
+removes clutter with a second-order polynomial-regression wall filter and
+maps the result back. It is built on
 ASAP7 as eight identical hardened slices (`mcf_slice`, 17 SRAMs each) and a top
 level (`mcf`).
 

@@ -3,6 +3,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 .PHONY: all model-test cases bench bench-slice function eco-bench eco-function grade-bench grade-bench-slice \
+        compact-bench compact-bench-slice \
         ci ci-slice-place ci-layout-check ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft \
         ci-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest clean
 
@@ -10,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include flow/grade.mk
+include flow/compact.mk
 include flow/released.mk
 include flow/handoff.mk
 include scripts/checks.mk
@@ -46,6 +48,14 @@ grade-bench-slice:
 
 grade-bench: eco-sources
 	$(SIGNOFF) run signoff/mcf_1100.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_1100
+
+# The compact derivative's bench runs at 1.0 GHz, on the 1.0 slice RTL and the 1.1 top.
+compact-bench-slice:
+	$(SIGNOFF) run signoff/mcf_slice_compact.toml --only lock,design,bench -j $(JOBS) \
+	  --out build/signoff/bench-mcf_slice_compact
+
+compact-bench: eco-sources
+	$(SIGNOFF) run signoff/mcf_compact.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_compact
 
 # CONTINUOUS INTEGRATION
 # The slice runs through placement, with its legality, macros and supplies checked, its netlist

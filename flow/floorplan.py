@@ -64,16 +64,30 @@ def slice_bus_ports():
     return west, east
 
 
-def slice_plan(cell_area):
+def slice_plan(cell_area, utilization=SLICE_UTILIZATION, margins=None, strap_pitch=None):
     ram = RAM_128X64
+    margin_west, margin_south, margin_east, margin_north = margins or (MARGIN,) * 4
     macro_area = 16 * ram["width"] * ram["height"] + RAM_256X32["width"] * RAM_256X32["height"]
     column_height = 6 * ram["height"] + 5 * STACK_GAP
     least_width = 2 * ram["width"] + 2 * HALO + 2 * (2 * ram["width"] + PAIR_GAP)
     least_height = column_height + NORTH_STRIP
     # The slice is kept about square, so the top's two rows of four make a die of about 2:1.
-    side = math.sqrt((macro_area + cell_area) / SLICE_UTILIZATION)
+    side = math.sqrt((macro_area + cell_area) / utilization)
     core_width = up(max(least_width, side), OUTLINE_STEP)
-    core_height = up(max(least_height, (macro_area + cell_area) / (SLICE_UTILIZATION * core_width)), OUTLINE_STEP)
+    core_height = up(max(least_height, (macro_area + cell_area) / (utilization * core_width)), OUTLINE_STEP)
+    if strap_pitch:
+        # The die and a channel span a whole number of the top's M7 strap pitches, so the straps cross
+        # every slice at the same places. Of the two widths beside the square's side the nearer is
+        # taken, and of the die heights on the outline step the one whose core comes nearest the target.
+        x_margins = margin_west + margin_east
+        y_margins = margin_south + margin_north
+        count = math.floor((side + CHANNEL + x_margins) / strap_pitch)
+        widths = [round(n * strap_pitch - CHANNEL - x_margins, 3) for n in (count, count + 1)]
+        core_width = min([width for width in widths if width >= least_width], key=lambda width: abs(width - side))
+        lowest = down((macro_area + cell_area) / (utilization * core_width) + y_margins, OUTLINE_STEP)
+        heights = [round(lowest - y_margins, 3), round(lowest + OUTLINE_STEP - y_margins, 3)]
+        core_height = min([height for height in heights if height >= least_height],
+                          key=lambda height: abs((macro_area + cell_area) / (core_width * height) - utilization))
 
     west_x = 0.0
     east_x = down(core_width - ram["width"], SITE_WIDTH)
@@ -102,8 +116,8 @@ def slice_plan(cell_area):
     macros.append({"role": "disp_store", "x": store_x, "y": store_y, "orient": "R0", **store})
 
     for macro in macros:
-        macro["x"] = round(macro["x"] + MARGIN, 3)
-        macro["y"] = round(macro["y"] + MARGIN, 3)
+        macro["x"] = round(macro["x"] + margin_west, 3)
+        macro["y"] = round(macro["y"] + margin_south, 3)
         # Pins sit on the left edge of the unmirrored view.
         macro["pin_edge"] = "east" if macro["orient"] == "MY" else "west"
 
@@ -116,8 +130,8 @@ def slice_plan(cell_area):
             box = [macro["x"] - HALO, macro["y"], macro["x"], macro["y"] + macro["height"]]
         halos.append({"role": macro["role"], "box": [round(v, 3) for v in box]})
 
-    die = [0.0, 0.0, round(core_width + 2 * MARGIN, 3), round(core_height + 2 * MARGIN, 3)]
-    core = [MARGIN, MARGIN, round(MARGIN + core_width, 3), round(MARGIN + core_height, 3)]
+    die = [0.0, 0.0, round(core_width + margin_west + margin_east, 3), round(core_height + margin_south + margin_north, 3)]
+    core = [margin_west, margin_south, round(margin_west + core_width, 3), round(margin_south + core_height, 3)]
 
     west, east = slice_bus_ports()
     pitch = 0.24
@@ -137,7 +151,7 @@ def slice_plan(cell_area):
         "core": core,
         "macro_area_um2": round(macro_area, 2),
         "cell_area_um2": round(cell_area, 2),
-        "utilization_target": SLICE_UTILIZATION,
+        "utilization_target": utilization,
         "utilization": round((macro_area + cell_area) / (core_width * core_height), 4),
         "halo_um": HALO,
         "pair_gap_um": PAIR_GAP,
@@ -266,8 +280,11 @@ def write_tcl(plan, out):
     if plan["halos"]:
         lines.append("# HALOS")
         lines.append("# Soft blockages keep placement off each macro's pin edge and leave the room to hold buffers.")
+        # Hard halos keep global placement out and are made soft after it (flow/halos_soft.tcl), since
+        # the detailed placer fails on the fixed end caps that lie under a hard blockage.
+        kind = "" if plan.get("halos_hard") else "-soft "
         for halo in plan["halos"]:
-            lines.append("create_blockage -soft -region {%s}" % " ".join(str(v) for v in halo["box"]))
+            lines.append("create_blockage %s-region {%s}" % (kind, " ".join(str(v) for v in halo["box"])))
         lines.append("")
     if plan["blockages"]:
         lines.append("# CHANNELS")
@@ -314,6 +331,11 @@ def main():
     parser.add_argument("--cells", help="cell usage report of the synthesized slice")
     parser.add_argument("--cell-area", type=float, help="cell area of the slice in um2")
     parser.add_argument("--slice-lef", type=pathlib.Path, help="abstract of the placed slice")
+    parser.add_argument("--utilization", type=float, default=SLICE_UTILIZATION, help="starting utilization of the slice")
+    parser.add_argument("--margins", type=float, nargs=4, metavar=("WEST", "SOUTH", "EAST", "NORTH"),
+                        help="slice die edges to core edges in um")
+    parser.add_argument("--hard-halos", action="store_true", help="halos block global placement")
+    parser.add_argument("--strap-pitch", type=float, help="top strap pitch that the slice die and a channel span")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -324,7 +346,9 @@ def main():
             area = synthesized_area(args.cells)
         else:
             area = SLICE_CELL_AREA
-        plan = slice_plan(area)
+        plan = slice_plan(area, args.utilization, args.margins, args.strap_pitch)
+        if args.hard_halos:
+            plan["halos_hard"] = True
     else:
         size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", args.slice_lef.read_text(), re.M)
         plan = top_plan((float(size.group(1)), float(size.group(2))))

@@ -5,9 +5,9 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
 
 # SPEED GRADES
-# GRADE names a speed grade (1100 for 1.1 GHz); empty, the flow builds the released 1.0 levels. A
-# grade builds both levels in a build folder of its own (FLOW_BUILD), from its own config.mk and SDC,
-# flow/LEVEL_GRADE/config.mk and constraints/LEVEL_GRADE.sdc, which sets the period and reads the
+# GRADE names a speed grade (1100 for 1.1 GHz) or a derivative (compact); empty, the flow builds the
+# released 1.0 levels. A grade builds both levels in a build folder of its own (FLOW_BUILD), from its
+# own config.mk and SDC, flow/LEVEL_GRADE/config.mk and constraints/LEVEL_GRADE.sdc, which reads the
 # level's 1.0 SDC. Without a grade every stage reads exactly the files that it read before.
 GRADE ?=
 G := $(if $(GRADE),_$(GRADE))
@@ -82,9 +82,9 @@ $(call stage,$(1),$(2),floorplan,synth plan,synth,$$($(1)_PLAN) $(MCF_ROOT)/cons
   $$($(1)_BLOCK_VIEWS),\
   DESIGN$(comma)LIBRARIES$(comma)FLOORPLAN,$$($(1)_RESULTS)/2_floorplan.odb)
 $(call stage,$(1),$(2),place,floorplan,floorplan,$(MCF_ROOT)/flow/scan_stitch.tcl $(MCF_ROOT)/flow/figures.tcl \
-  $(MCF_ROOT)/flow/place_report.tcl $(place_hook),PLACEMENT,$$($(1)_RESULTS)/3_place.odb)
+  $(MCF_ROOT)/flow/place_report.tcl $(place_hook) $(place_scripts_$(GRADE)),PLACEMENT,$$($(1)_RESULTS)/3_place.odb)
 $(call stage,$(1),$(2),cts,place,place,$(MCF_ROOT)/flow/cts_detach.tcl $(MCF_ROOT)/flow/cts_repair.tcl \
-  $(MCF_ROOT)/flow/scan_reorder.tcl,CLOCK_TREE,$$($(1)_RESULTS)/4_cts.odb,$(tree_args))
+  $(MCF_ROOT)/flow/scan_reorder.tcl $(tree_scripts_$(GRADE)),CLOCK_TREE,$$($(1)_RESULTS)/4_cts.odb,$(tree_args))
 $(call stage,$(1),$(2),grt,cts,cts,$(route_hook),ROUTING,$$($(1)_RESULTS)/5_1_grt.odb)
 $(call stage,$(1),$(2),droute,grt,grt,,ROUTING,$$($(1)_RESULTS)/5_3_fillcell.odb)
 $(call stage,$(1),$(2),eco,droute,droute,$(MCF_ROOT)/flow/eco.tcl,ECO,$$($(1)_RESULTS)/5_route.odb)
@@ -143,6 +143,9 @@ do-$(2)-gds:
 	$(if $($(1)_BLOCK_GDS),$(PYTHON) $(MCF_ROOT)/scripts/check_gds_merge.py $$($(1)_RESULTS)/6_final.gds $($(1)_BLOCK_GDS))
 endef
 comma := ,
+# Hooks of the compact derivative's placement, which the stage reads beside the common ones.
+place_scripts_compact = $(MCF_ROOT)/flow/global_place_compact.tcl $(MCF_ROOT)/flow/halos_rows.tcl
+tree_scripts_compact = $(MCF_ROOT)/flow/cts_compact.tcl $(MCF_ROOT)/flow/halos_soft.tcl
 # $(call grade_sdc,LEVEL) are a grade's own SDC files, which the stages read beside the 1.0 one.
 grade_sdc = $(if $(G),$(sort $(wildcard $(MCF_ROOT)/constraints/$(1)$(G).*sdc)))
 
@@ -162,8 +165,14 @@ do-slice-synth:
 # A speed grade keeps the 1.0 outline: its plan is drawn from the 1.0 netlist's cell area (7,578.05 um2,
 # synthesis of the 1.0 slice), which gives the 1.0 die, macro places and pins whatever the grade's
 # netlist adds. The [frozen] check of the grade's sign-off compares outline and pins with 1.0's.
+# The compact derivative starts at 62% from its own netlist. Its core reaches the die's west and east
+# edges, and its width plus a channel spans whole pitches of the top's M7 straps. The south margin keeps
+# the macros on the M4 track grid, and the north one keeps the rails off the pin edge.
 SLICE_1P0_CELL_AREA := 7578.05
-slice_plan_area = $(if $(G),--cell-area $(SLICE_1P0_CELL_AREA),--cells $(SLICE_BUILD)/synth/cells.rpt)
+slice_plan_1100 = --cell-area $(SLICE_1P0_CELL_AREA)
+slice_plan_compact = --cells $(SLICE_BUILD)/synth/cells.rpt --utilization 0.62 --strap-pitch 10.8 --hard-halos \
+  --margins 0 2.16 0 0.54
+slice_plan_area = $(if $(G),$(slice_plan_$(GRADE)),--cells $(SLICE_BUILD)/synth/cells.rpt)
 
 slice-plan: slice-synth
 	$(PYTHON) $(MCF_ROOT)/flow/floorplan.py mcf_slice $(slice_plan_area) --out $(SLICE_BUILD)/floorplan

@@ -18,6 +18,7 @@ SCAN_CHAINS = {"mcf_slice": {0: "clk", 1: "clk", 2: "clk", 3: "clk"}, "mcf": {32
 MAX_PLACED_UTILIZATION = 0.75
 MAX_SLVT_SHARE = 0.32
 HALO_CELL_SHARE = 0.10
+UTILIZATION_TOLERANCE = 0.015
 
 
 class Report:
@@ -71,7 +72,9 @@ def check_plan(plan, report):
 
     if design == "mcf_slice":
         util = plan["utilization"]
-        report.check(0.45 <= util <= 0.60, f"{design}: starting utilization {util:.3f} within 0.45 to 0.60")
+        target = plan["utilization_target"]
+        report.check(abs(util - target) <= UTILIZATION_TOLERANCE,
+                     f"{design}: starting utilization {util:.3f} within {UTILIZATION_TOLERANCE} of {target}")
         for halo in plan["halos"]:
             hits = [macro["role"] for macro in plan["macros"] if overlaps(halo["box"], box(macro))]
             report.check(not hits and halo["box"][2] - halo["box"][0] >= 4.5 - TOLERANCE,

@@ -1,0 +1,29 @@
+# COMPACT DERIVATIVE
+# Release 1.3 builds both levels again at 1.0 GHz in build/flow-compact, beside the released builds,
+# which stay as they are. The slice comes from the 1.0 slice RTL, the top from the 1.1 function (the
+# patched copy that eco-sources makes). The slice starts at 62% in a smaller outline, with spare cells
+# at both levels. Targets are the flow's own with compact- in front: compact-slice-place,
+# compact-top-gds, compact-slice-views, ...
+COMPACT_NAME := compact
+COMPACT_BUILD := $(MCF_ROOT)/build/flow-$(COMPACT_NAME)
+COMPACT_MAKE = $(MAKE) --no-print-directory -f $(MCF_ROOT)/flow/flow.mk GRADE=$(COMPACT_NAME) \
+  FLOW_BUILD=$(COMPACT_BUILD) TOP_RTL_DIR=$(ECO_SOURCES)/rtl
+
+.PHONY: compact-layouts compact-images
+
+compact-slice-%:
+	$(COMPACT_MAKE) slice-$*
+
+compact-top-%: eco-sources
+	$(COMPACT_MAKE) top-$*
+
+compact-layouts: eco-sources
+	$(COMPACT_MAKE) slice-gds slice-views top-gds
+
+# PICTURES
+compact-images: compact-layouts
+	mkdir -p $(IMAGES)
+	$(call picture,$(COMPACT_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def,mcf_slice_compact_routed.png,\
+	  $(SRAM_LEFS),$(COMPACT_BUILD)/mcf_slice/images.log,routed)
+	$(call picture,$(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def,mcf_compact_routed.png,\
+	  $(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef,$(COMPACT_BUILD)/mcf/images.log,routed)

@@ -1,0 +1,56 @@
+export DESIGN_NAME = mcf_slice
+export PLATFORM = asap7
+export SDC_FILE = $(MCF_ROOT)/constraints/mcf_slice_compact.sdc
+export VERILOG_FILES = $(MCF_NETLIST)
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+# Flops without a scan twin stay out of repair too, and SLVT is kept off flops and clock gates.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* DLL* *DFF*_SL SDF*_SL ICG*
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(MCF_ROOT)/flow/wire_rc.tcl
+
+# FLOORPLAN
+include $(MCF_FLOORPLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(MCF_FLOORPLAN)/macros.tcl
+# Macros are placed by the floorplan, which draws its own halos.
+export MACRO_PLACE_HALO = 0 0
+export FOOTPRINT_TCL = $(MCF_FLOORPLAN)/pins.tcl
+export PDN_TCL = $(MCF_ROOT)/flow/pdn_slice.tcl
+export POST_PDN_TCL = $(MCF_ROOT)/flow/slice_pins.tcl
+export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+# The floorplan step sets the global router up, and the database keeps it.
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(MCF_ROOT)/flow/route_layers.tcl
+export ROUTING_LAYER_ADJUSTMENT = 0.15
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/global_place_compact.tcl
+export SCAN_CHAIN_MAP = clk:0 clk:1 clk:2 clk:3
+export POST_DETAIL_PLACE_TCL = $(MCF_ROOT)/flow/figures.tcl
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The SRAM clock pins leave the tree while it is built and join the register tree after it.
+export MACRO_CLOCK_PINS = fakeram7_*/clk
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(MCF_ROOT)/flow/cts_compact.tcl
+# Repair waits for the hook, which reads the SDC again so the port budgets count from the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCF_ROOT)/flow/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+# Hold is repaired to 22 ps. The slice's own run read 2.6 ps less than the flow's margin, and the flat
+# session with the top's tree read 14.6 ps less than the slice alone (layouts of a8b5964), so 22 ps
+# leaves about 5 ps at FF once both levels are timed together.
+export HOLD_SLACK_MARGIN = 22
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(MCF_ROOT)/flow/figures.tcl

@@ -19,6 +19,16 @@ VIEWS = [
     f"{TOP}/6_final.def", f"{TOP}/6_final.gds", f"{TOP}/6_final.v",
     f"{TOP_ECO}/6_final.def", f"{TOP_ECO}/6_final.gds", f"{TOP_ECO}/6_final.v",
 ]
+# The 1.1 GHz grade of release 1.2, built beside them.
+GRADE_SLICE = "flow-1100/mcf_slice/results/asap7/mcf_slice/base"
+GRADE_ABSTRACT = "flow-1100/mcf_slice/abstract"
+GRADE_TOP = "flow-1100/mcf/results/asap7/mcf/base"
+VIEWS += [
+    f"{GRADE_SLICE}/6_final.def", f"{GRADE_SLICE}/6_final.gds", f"{GRADE_SLICE}/6_final.v",
+    f"{GRADE_ABSTRACT}/mcf_slice.lef", f"{GRADE_ABSTRACT}/mcf_slice_ss.lib",
+    f"{GRADE_ABSTRACT}/mcf_slice_tt.lib", f"{GRADE_ABSTRACT}/mcf_slice_ff.lib",
+    f"{GRADE_TOP}/6_final.def", f"{GRADE_TOP}/6_final.gds", f"{GRADE_TOP}/6_final.v",
+]
 BYTES = "bytes"
 GDS = "gds records, dates zeroed"
 DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR

@@ -27,3 +27,19 @@ compact-images: compact-layouts
 	  $(SRAM_LEFS),$(COMPACT_BUILD)/mcf_slice/images.log,routed)
 	$(call picture,$(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def,mcf_compact_routed.png,\
 	  $(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef,$(COMPACT_BUILD)/mcf/images.log,routed)
+
+# The spare cells in highlight: gates, flops and ties. Only the GUI draws highlights.
+spare_picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(1) IMAGE=$(IMAGES)/$(2) MACRO_LEFS="$(3)" \
+  $(if $(5),AREA="$(5)") openroad -gui -no_init $(MCF_ROOT)/flow/spares_image.tcl > $(4) 2>&1; \
+  grep -q "^spare cells" $(4) || (tail -5 $(4); false)
+
+# The top's spares all stand in the spine, which the top's picture shows with a little of each row.
+COMPACT_SPINE_VIEW = 0 143.36 302.4 187.12
+compact-images: compact-spare-images
+.PHONY: compact-spare-images
+compact-spare-images: compact-layouts
+	mkdir -p $(IMAGES)
+	$(call spare_picture,$(COMPACT_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def,mcf_slice_compact_spares.png,\
+	  $(SRAM_LEFS),$(COMPACT_BUILD)/mcf_slice/spare_image.log)
+	$(call spare_picture,$(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def,mcf_compact_spares.png,\
+	  $(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef,$(COMPACT_BUILD)/mcf/spare_image.log,$(COMPACT_SPINE_VIEW))

@@ -144,7 +144,8 @@ do-$(2)-gds:
 endef
 comma := ,
 # Hooks of the compact derivative's placement, which the stage reads beside the common ones.
-place_scripts_compact = $(MCF_ROOT)/flow/global_place_compact.tcl $(MCF_ROOT)/flow/halos_rows.tcl
+place_scripts_compact = $(MCF_ROOT)/flow/global_place_compact.tcl $(MCF_ROOT)/flow/halos_rows.tcl \
+  $(MCF_ROOT)/flow/global_place_spares.tcl $(MCF_ROOT)/flow/spares.tcl
 tree_scripts_compact = $(MCF_ROOT)/flow/cts_compact.tcl $(MCF_ROOT)/flow/halos_soft.tcl
 # $(call grade_sdc,LEVEL) are a grade's own SDC files, which the stages read beside the 1.0 one.
 grade_sdc = $(if $(G),$(sort $(wildcard $(MCF_ROOT)/constraints/$(1)$(G).*sdc)))

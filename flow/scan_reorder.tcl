@@ -135,12 +135,14 @@ foreach entry $::env(SCAN_CHAIN_MAP) {
   incr reordered [llength $chain]
 }
 
-# Buffers and inverters that fed scan inputs alone now drive nothing.
+# Buffers and inverters that fed scan inputs alone now drive nothing. Spare cells drive nothing
+# either, and they are dont_touch.
 set removed 0
 set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set name [[$inst getMaster] getName]
     if {![string match BUF* $name] && ![string match INV* $name]} continue
     set out [[$inst findITerm Y] getNet]

@@ -19,6 +19,7 @@ MAX_PLACED_UTILIZATION = 0.75
 MAX_SLVT_SHARE = 0.32
 HALO_CELL_SHARE = 0.10
 UTILIZATION_TOLERANCE = 0.015
+SPARE_PREFIX = "spare_"
 
 
 class Report:
@@ -232,9 +233,11 @@ def trace_chains(layout, design, report):
     for net, terms in nets.items():
         for comp, pin in terms:
             pin_net[(comp, pin)] = net
-    scan_flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    # Spare flops stay off the chains until a fix takes them.
+    scan_flops = {name for name, comp in components.items()
+                  if comp["master"].startswith("SDF") and not name.startswith(SPARE_PREFIX)}
     all_flops = {name for name, comp in components.items()
-                 if re.match(r"(SDF|DFF|ASYNC_DFF)", comp["master"])}
+                 if re.match(r"(SDF|DFF|ASYNC_DFF)", comp["master"]) and not name.startswith(SPARE_PREFIX)}
 
     def loads(net):
         """Loads of a net, looking through the buffers and inverters that repair put in."""

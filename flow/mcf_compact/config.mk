@@ -1,3 +1,4 @@
+# The compact derivative of mcf: the 1.0 configuration over the compact slices.
 export DESIGN_NAME = mcf
 export PLATFORM = asap7
 export SDC_FILE = $(MCF_ROOT)/constraints/mcf_compact.sdc
@@ -34,7 +35,8 @@ export ROUTING_LAYER_ADJUSTMENT = 0.10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
-export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/scan_stitch.tcl
+# Spare cells go in after the scan chains, so no chain takes them.
+export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/global_place_spares.tcl
 export SCAN_CHAIN_MAP = clk:32 reg_clk:33
 export POST_DETAIL_PLACE_TCL = $(MCF_ROOT)/flow/figures.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,3 +1,5 @@
+# The compact derivative of mcf_slice: the 1.0 configuration in the smaller outline; changes from 1.0
+# are named where they stand.
 export DESIGN_NAME = mcf_slice
 export PLATFORM = asap7
 export SDC_FILE = $(MCF_ROOT)/constraints/mcf_slice_compact.sdc
@@ -32,7 +34,10 @@ export FASTROUTE_TCL = $(MCF_ROOT)/flow/route_layers.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.15
 
 # PLACEMENT
+# The compact core leaves global placement 0.64 at the least, beside 0.47 in 1.0.
 export PLACE_DENSITY = 0.70
+# After the scan chains, the hard halos are cut into row pieces that the detailed placer keeps, and
+# the spare cells go in, so no chain takes them.
 export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/global_place_compact.tcl
 export SCAN_CHAIN_MAP = clk:0 clk:1 clk:2 clk:3
 export POST_DETAIL_PLACE_TCL = $(MCF_ROOT)/flow/figures.tcl
@@ -42,15 +47,17 @@ export SKIP_REPORT_METRICS = 1
 # The SRAM clock pins leave the tree while it is built and join the register tree after it.
 export MACRO_CLOCK_PINS = fakeram7_*/clk
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# The halos turn soft first, so the tree and hold repair may buffer in them.
 export PRE_CTS_TCL = $(MCF_ROOT)/flow/cts_compact.tcl
 # Repair waits for the hook, which reads the SDC again so the port budgets count from the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCF_ROOT)/flow/cts_repair.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
-# Hold is repaired to 22 ps. The slice's own run read 2.6 ps less than the flow's margin, and the flat
-# session with the top's tree read 14.6 ps less than the slice alone (layouts of a8b5964), so 22 ps
-# leaves about 5 ps at FF once both levels are timed together.
-export HOLD_SLACK_MARGIN = 22
+# Hold is repaired to 25 ps. With the 1.0 margin of 22 ps the first routed compact slice read
+# +11.0 ps alone and +10.0 ps in the flat session at FF, worst on the realign window's shift
+# register inside the slices (layouts of bf247dd). The denser slice loses 11 ps from the flow's
+# figure to sign-off, where 1.0 lost 7, so 3 ps more bring the flat figure back to 1.0's +12.7 ps.
+export HOLD_SLACK_MARGIN = 25
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(MCF_ROOT)/flow/figures.tcl

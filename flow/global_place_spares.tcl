@@ -1,0 +1,2 @@
+source $::env(MCF_ROOT)/flow/scan_stitch.tcl
+source $::env(MCF_ROOT)/flow/spares.tcl

@@ -23,7 +23,8 @@ mcf_HANDOFF_FROM := $(SLICE_VIEW_FILES)
 # LAYOUTS AND SIGN-OFF RUNS
 # The top is handed off from its functional ECO, the slice from its 1.0 layout. Setting the top's
 # results folder, netlist, configuration and sign-off run to those of mcf hands off the 1.0 top.
-# handoff-1100 hands off the 1.1 GHz grade into a folder of its own (see below).
+# handoff-1100 and handoff-compact hand off the 1.1 GHz grade and the compact derivative into folders
+# of their own (see below).
 mcf_HANDOFF_RESULTS ?= $(ECO_RESULTS)
 mcf_HANDOFF_NETLIST ?= $(HANDOFF_DIR)/mcf/mcf.v
 mcf_HANDOFF_CONFIG ?= signoff/$(ECO_NAME).toml
@@ -36,8 +37,9 @@ mcf_slice_HANDOFF_SIGNOFF := $(MCF_ROOT)/build/signoff/mcf_slice
 .PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-,$(HANDOFF_LEVELS)) \
         $(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS))
 
-# The 1.1 GHz grade is handed off as well (HANDOFF_GRADES, empty in its own sub-make).
-HANDOFF_GRADES ?= handoff-1100
+# The 1.1 GHz grade and the compact derivative are handed off as well (HANDOFF_GRADES, empty in their
+# own sub-makes).
+HANDOFF_GRADES ?= handoff-1100 handoff-compact
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check handoff-sdc-check $(HANDOFF_GRADES)
 
@@ -172,3 +174,16 @@ HANDOFF_1100 = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(GRADE_NAME) F
 
 handoff-1100: grade-layouts
 	$(HANDOFF_1100) handoff
+
+# COMPACT DERIVATIVE
+# The derivative's views, from its own build and sign-off runs, into build/handoff-compact, with the
+# same checks.
+HANDOFF_COMPACT = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(COMPACT_NAME) FLOW_BUILD=$(COMPACT_BUILD) \
+  HANDOFF_DIR=$(MCF_ROOT)/build/handoff-$(COMPACT_NAME) HANDOFF_LAYOUTS= HANDOFF_GRADES= \
+  mcf_HANDOFF_RESULTS=$(COMPACT_BUILD)/mcf/results/asap7/mcf/base mcf_HANDOFF_CONFIG=signoff/mcf_compact.toml \
+  mcf_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_compact mcf_slice_HANDOFF_CONFIG=signoff/mcf_slice_compact.toml \
+  mcf_slice_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_slice_compact
+.PHONY: handoff-compact
+
+handoff-compact: compact-layouts
+	$(HANDOFF_COMPACT) handoff

@@ -9,11 +9,12 @@ SIGNOFF_FLAGS ?=
 # included, and only the stages whose inputs changed run again. The 1.0 top and its ECO are signed
 # off side by side, each with the own checks. A failed check does not stop those after it, but fails
 # the target. The runs sit on lines of their own, without $(MAKE), so make -n only prints them.
-.PHONY: layouts signoff release signoff-work-slice signoff-work-top signoff-work-eco signoff-work-1100
+.PHONY: layouts signoff release signoff-work-slice signoff-work-top signoff-work-eco signoff-work-1100 \
+        signoff-work-compact
 
 layouts: slice-gds slice-views top-gds eco-layouts
 
-SIGNOFF_STEPS = mcf_slice mcf mcf_eco1 own_checks own_checks_eco1 equivalence eco_dft released_views grade
+SIGNOFF_STEPS = mcf_slice mcf mcf_eco1 own_checks own_checks_eco1 equivalence eco_dft released_views grade compact
 
 signoff: layouts eco-sources
 	mkdir -p $(SIGNOFF_OUT)
@@ -32,6 +33,7 @@ signoff: layouts eco-sources
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) released-views released-views-selftest; \
 	  echo $$? > $(SIGNOFF_OUT)/status_released_views
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-1100; echo $$? > $(SIGNOFF_OUT)/status_grade
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-compact; echo $$? > $(SIGNOFF_OUT)/status_compact
 	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(SIGNOFF_STEPS)) \
 	  | grep -qvx 0 && { echo "signoff: a level or an own check failed"; exit 1; } || echo "signoff: all passed"
 
@@ -41,7 +43,7 @@ signoff: layouts eco-sources
 # has a folder of its own, and the tops' runs read their slice's whole run of make signoff, so the
 # runs need no order. Run them one at a time: side by side their mutant proofs took more than the
 # machine's 48 GB, and the kernel stopped one of them.
-RELEASE_CONFIGS = mcf_slice mcf mcf_eco1 mcf_slice_1100 mcf_1100
+RELEASE_CONFIGS = mcf_slice mcf mcf_eco1 mcf_slice_1100 mcf_1100 mcf_slice_compact mcf_compact
 .PHONY: $(addprefix release-,$(RELEASE_CONFIGS))
 
 release: $(addprefix release-,$(RELEASE_CONFIGS))
@@ -63,6 +65,12 @@ signoff-work-1100: grade-layouts
 	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice_1100.toml --only $(WORK_CHECKS) \
 	  --out build/signoff/work-slice-1100 -j $(SIGNOFF_JOBS)
 	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_1100.toml --only $(WORK_CHECKS) --out build/signoff/work-top-1100 \
+	  -j $(SIGNOFF_JOBS)
+
+signoff-work-compact: compact-layouts
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice_compact.toml --only $(WORK_CHECKS) \
+	  --out build/signoff/work-slice-compact -j $(SIGNOFF_JOBS)
+	cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_compact.toml --only $(WORK_CHECKS) --out build/signoff/work-top-compact \
 	  -j $(SIGNOFF_JOBS)
 
 signoff-work-eco: eco-layouts eco-sources
@@ -101,3 +109,62 @@ grade-equivalence-routed: eco-sources
 
 grade-dft: grade-layouts
 	$(GRADE_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl
+
+# COMPACT DERIVATIVE
+# The derivative's slice and top are signed off in that order, and then get the own checks, the
+# check of its pasted feed points, its spare cells, the routed netlists' proofs and the scan and reset
+# simulations. The released layouts are built first: its [frozen] checks compare with them, and the
+# released-views check shows them unchanged beside it.
+COMPACT_STEPS = mcf_slice_compact mcf_compact own_checks_compact sources_compact spares_compact \
+  equivalence_compact dft_compact released_views_compact
+COMPACT_OWN_CHECKS = own-checks TOP_CONFIG=mcf_compact BLOCK_CONFIG=mcf_slice_compact \
+  MEASURE=$(MCF_ROOT)/build/measure/mcf_compact BLOCK_CELLS=$(COMPACT_BUILD)/mcf_slice/synth/cells.rpt \
+  BLOCK_LEF=$(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef FLOORPLAN_OPTIONS="--target 0.62" \
+  FLAT_SDC_func=$(MCF_ROOT)/constraints/mcf_compact.func.sdc
+COMPACT_DFT = $(MAKE) --no-print-directory -f $(MCF_ROOT)/tools/dftsim.mk DFT_BUILD=$(MCF_ROOT)/build/dftsim-compact \
+  DFT_FLOW=$(COMPACT_BUILD) RTL_DIR=$(ECO_SOURCES)/rtl
+.PHONY: signoff-compact compact-own-checks compact-sources compact-spares compact-equivalence-routed compact-dft
+
+signoff-compact: layouts grade-layouts compact-layouts
+	mkdir -p $(SIGNOFF_OUT)
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mcf_slice_compact; echo $$? > $(SIGNOFF_OUT)/status_mcf_slice_compact
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mcf_compact; echo $$? > $(SIGNOFF_OUT)/status_mcf_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) compact-own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) compact-sources; echo $$? > $(SIGNOFF_OUT)/status_sources_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) compact-spares; echo $$? > $(SIGNOFF_OUT)/status_spares_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) compact-equivalence-routed; \
+	  echo $$? > $(SIGNOFF_OUT)/status_equivalence_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) compact-dft; echo $$? > $(SIGNOFF_OUT)/status_dft_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) released-views released-views-selftest; \
+	  echo $$? > $(SIGNOFF_OUT)/status_released_views_compact
+	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(COMPACT_STEPS)) \
+	  | grep -qvx 0 && { echo "signoff-compact: a level or an own check failed"; exit 1; } \
+	  || echo "signoff-compact: all passed"
+
+compact-own-checks:
+	$(MAKE) --no-print-directory -C $(MCF_ROOT) $(COMPACT_OWN_CHECKS)
+
+# The feed points pasted into the derivative's top configuration must equal a fresh run of the script.
+compact-sources: compact-top-sources
+	$(PYTHON) $(MCF_ROOT)/scripts/check_layout.py mcf --plan $(COMPACT_BUILD)/mcf/floorplan/floorplan.json \
+	  --sources $(COMPACT_BUILD)/mcf/place/power_sources.toml --config signoff/mcf_compact.toml
+
+# Spare cells on both routed levels, counted and held to the fix's rule, and the rule seen to fail on
+# copies without them.
+COMPACT_SPARES = $(MCF_ROOT)/build/measure/mcf_compact/spares
+compact-spares: compact-layouts
+	mkdir -p $(COMPACT_SPARES)
+	$(PYTHON) $(MCF_ROOT)/scripts/check_spares.py --selftest \
+	  $(COMPACT_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def > $(COMPACT_SPARES)/mcf_slice.log 2>&1; \
+	  status=$$?; grep -v "^spares: [A-Z]*[a-z0-9]*_ASAP7" $(COMPACT_SPARES)/mcf_slice.log; test $$status -eq 0
+	$(PYTHON) $(MCF_ROOT)/scripts/check_spares.py --selftest --lef $(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef \
+	  $(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def > $(COMPACT_SPARES)/mcf.log 2>&1; \
+	  status=$$?; grep -v "^spares: [A-Z]*[a-z0-9]*_ASAP7" $(COMPACT_SPARES)/mcf.log; test $$status -eq 0
+
+compact-equivalence-routed: eco-sources
+	$(COMPACT_MAKE) slice-equivalence-routed top-equivalence-routed
+
+compact-dft: compact-layouts
+	$(COMPACT_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl

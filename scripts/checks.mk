@@ -8,8 +8,9 @@ SIGNOFF_RUNS ?= $(CHECKS_ROOT)/build/signoff
 CHECK_CASES := $(CHECKS_ROOT)/tests/cases/checks
 SELFTEST := $(MEASURE)/selftest
 # The top's configuration: mcf for the 1.0 layout, mcf_eco1 for the ECO database, mcf_1100 for the
-# 1.1 GHz grade, whose slice is mcf_slice_1100. A grade keeps the 1.0 outline, so its slice's
-# utilization is reported and not held to the 1.0 target (FLOORPLAN_OPTIONS = --kept-outline).
+# 1.1 GHz grade, whose slice is mcf_slice_1100, and mcf_compact for the compact derivative. A grade
+# keeps the 1.0 outline, so its slice's utilization is reported and not held to the 1.0 target
+# (FLOORPLAN_OPTIONS = --kept-outline); the derivative is held to its own (--target 0.62).
 TOP_CONFIG ?= mcf
 BLOCK_CONFIG ?= mcf_slice
 TOP_RUN := $(SIGNOFF_RUNS)/$(TOP_CONFIG)
@@ -130,9 +131,16 @@ bad_floorplan_targets = $(call measure,floorplan_targets) --top-def $(CHECK_CASE
   --block-lef $(CHECK_CASES)/floorplan_targets/mcf_slice.lef --out $(SELFTEST)/floorplan_targets.json
 bad_latency = $(call measure,latency) --report $(CHECK_CASES)/latency/mcf.json --out $(SELFTEST)/latency.json
 
-# The floorplan check of a grade, which keeps the 1.0 outline, must still fail on the wide channel.
+# The floorplan check of a grade, which keeps the 1.0 outline, must still fail on the wide channel. The
+# derivative's must fail on the case's 64.4% slice alone, with the wide channel closed to 4 um.
+compact_floorplan_case = mkdir -p $(SELFTEST) && sed 's/148000/132000/' $(CHECK_CASES)/floorplan_targets/mcf.def \
+  > $(SELFTEST)/floorplan_channels.def
 check-selftest: selftest-flat-sessions
 	@passed=0; failed=0; \
 	$(foreach check,$(OWN_CHECKS),$(call tally,$(check),$(bad_$(check)),1)) \
 	$(call tally,floorplan_targets_kept_outline,$(bad_floorplan_targets) --kept-outline,1) \
+	$(call tally,floorplan_targets_compact,$(compact_floorplan_case) && $(call measure,floorplan_targets) \
+	  --top-def $(SELFTEST)/floorplan_channels.def --block-def $(CHECK_CASES)/floorplan_targets/mcf_slice.def \
+	  --cells $(CHECK_CASES)/floorplan_targets/cells.rpt --block-lef $(CHECK_CASES)/floorplan_targets/mcf_slice.lef \
+	  --target 0.62 --out $(SELFTEST)/floorplan_targets_compact.json,1) \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -15,6 +15,8 @@ STEPS = [
     ("function-mcf_eco1", ["make", "eco-bench", "JOBS=12"]),
     ("function-mcf_slice_1100", ["make", "grade-bench-slice", "JOBS=12"]),
     ("function-mcf_1100", ["make", "grade-bench", "JOBS=12"]),
+    ("function-mcf_slice_compact", ["make", "compact-bench-slice", "JOBS=12"]),
+    ("function-mcf_compact", ["make", "compact-bench", "JOBS=12"]),
     ("place-mcf_slice", ["make", "ci-slice-place"]),
     ("layout-check-mcf_slice", ["make", "ci-layout-check"]),
     ("equivalence-mcf_slice", ["make", "ci-slice-equiv"]),

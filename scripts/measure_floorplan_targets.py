@@ -92,14 +92,14 @@ def measure(args):
     widest = max(channels)
     narrowest = min(channels)
 
-    on_target = abs(utilization - UTILIZATION) <= TOLERANCE or args.kept_outline
+    on_target = abs(utilization - args.target) <= TOLERANCE or args.kept_outline
     passed = on_target and widest[0] <= CHANNEL_LIMIT_UM and narrowest[0] >= 0
-    judged = "kept 1.0 outline, reported only" if args.kept_outline else f"target {UTILIZATION:.0%} +-{TOLERANCE:.1%}"
+    judged = "kept 1.0 outline, reported only" if args.kept_outline else f"target {args.target:.0%} +-{TOLERANCE:.1%}"
     text = (f"slice starting utilization {utilization:.1%} ({judged}), "
             f"widest channel {widest[0]:.2f} um between {widest[1]} (limit {CHANNEL_LIMIT_UM:.0f} um), "
             f"narrowest {narrowest[0]:.2f} um")
     figures = {"starting_utilization": utilization,
-               "utilization_target": None if args.kept_outline else UTILIZATION, "tolerance": TOLERANCE,
+               "utilization_target": None if args.kept_outline else args.target, "tolerance": TOLERANCE,
                "slice_core_um": core, "slice_cell_area_um2": cell_area, "slice_macro_area_um2": macro_area,
                "widest_channel_um": widest[0], "narrowest_channel_um": narrowest[0],
                "channel_limit_um": CHANNEL_LIMIT_UM, "channels_um": {name: gap for gap, name in channels}}
@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--block-lef", type=pathlib.Path,
                         default=ROOT / "build" / "flow" / "mcf_slice" / "abstract" / "mcf_slice.lef")
     parser.add_argument("--block", default="mcf_slice")
+    parser.add_argument("--target", type=float, default=UTILIZATION, help="starting utilization of the slice")
     parser.add_argument("--kept-outline", action="store_true",
                         help="the slice keeps an earlier outline: utilization is reported, not judged")
     parser.add_argument("--out", type=pathlib.Path, default=MEASURE / "floorplan_targets.json")

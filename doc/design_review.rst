@@ -351,6 +351,108 @@ New checks of release 1.2 and the runs that cover them:
    * - routed equivalence, scan shift and four-state reset on the grade
      - the same run
 
+Review of the compact derivative
+--------------------------------
+
+The derivative of release 1.3 builds the same RTL in a smaller outline with
+spare cells (specification, Compact derivative). We read the floorplan
+script, the placement and clock tree hooks and the layout checks for what
+assumes the 1.0 outline, and placed and globally routed the frozen netlist in
+the new slice outline before the first routed build (run record Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+   * - CD1
+     - The top's M7 straps cross each slice at the same places only while
+       slice origins lie a whole number of strap pitches apart. A slice of
+       151.2 um with a 4.32 um channel gives 14.4 pitches, so each slice
+       would need supply pins of its own and one abstract could not serve.
+     - breaks the top's grid
+     - The plan takes the die width whose sum with a channel is a whole
+       number of 10.8 um pitches (146.88 um, 14 pitches).
+   * - CD2
+     - With the core on the die's edge, the rails and their vias on the
+       north core edge reach 0.023 um past the die, and the abstract's
+       obstruction covers the slice pins. The first compact top found no
+       access to any of the 3,280 slice pins at global routing.
+     - blocks the top
+     - The core stands 0.54 um below the north edge and 2.16 um above the
+       south edge, where the margin keeps the macros on the M4 track grid.
+   * - CD3
+     - At 62% the placer ignores the soft halos, and the halo of pair 7's
+       A macro held 13.7% logic (ingest flops at its pins), above the 10%
+       that the layout check allows for hold buffers.
+     - looser hold repair at the SRAM pins
+     - Hard halos through global and detailed placement, cut into row
+       pieces around the fixed end caps and taps, soft from the clock tree
+       on. The halos then hold 0.3% logic at most.
+   * - CD4
+     - Spare flops are scan flops. Stitched after them they would join a
+       chain, and the layout check counts every scan flop off a chain as a
+       fault. The scan reorder step removes buffers that drive nothing, and
+       a dont_touch spare buffer stops it.
+     - blocks the flow
+     - Spares go in after the chains are stitched, the layout check leaves
+       cells named ``spare_*`` out of its chain trace, and the reorder step
+       skips dont_touch cells.
+   * - CD5
+     - A kit placed at one point beside a macro corner was split by
+       legalization over 53 um, and 322 logic cells had fewer than seven
+       spare flops within 40 um.
+     - breaks the spare rule
+     - Each kit is laid out over a clear window of rows at its grid point,
+       and the routed layouts are held to the 40 um rule by the spare-cell
+       check.
+   * - CD6
+     - The derivative changes scripts that the released builds run (the
+       floorplan script, the scan reorder step, the layout check), and could
+       change the released layouts.
+     - breaks the releases
+     - Every new option defaults to the released behaviour, and the clean
+       run compares the 23 released final views with the manifest.
+   * - CD7
+     - The denser slice loses more hold margin between the flow and sign-off
+       (11 ps against 7 ps at 1.0), and the first routed derivative read
+       +10.0 ps flat at FF.
+     - thin hold margin
+     - The slice repairs hold to 25 ps, set from that flat session.
+
+New checks of release 1.3 and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - run
+   * - ``[frozen]`` ports of the compact slice, ports and pin order of the
+       compact top, against the routed 1.0 databases
+     - the derivative's whole sign-off runs of the clean run (run record
+       Release 1.3)
+   * - outline goals of 22,300 um2 and 202,000 um2
+     - the same runs, ``goals``
+   * - floorplan check at the 62% target (CD1)
+     - ``make signoff-compact`` of the clean run; seen to fail on a bad
+       input whose channels pass (``check-selftest`` in CI)
+   * - spare-cell count and 40 um rule at both levels (CD4, CD5)
+     - the same run, ``compact-spares``; seen to fail on copies without
+       spare flops, without one cluster and without spares
+   * - pasted feed points against the derivative's bump plan
+     - the same run, ``compact-sources``
+   * - ``make released-views``, 23 files (CD6)
+     - the same run; seen to fail on one changed byte of the slice GDS
+   * - layout check of the halos and chains (CD2, CD3, CD4)
+     - every placement stage of the derivative's builds
+   * - further DRC draws of both levels
+     - ``signoff run ... --only drc --seed N``, four at the slice and one at
+       the top (run record Release 1.3)
+
 State at release
 ----------------
 

@@ -135,6 +135,8 @@ the planned floorplan to the same limits in CI.
 The 1.1 GHz grade keeps the 1.0 outline, so its plan is not sized from its
 own netlist. With ``--kept-outline`` the check reports the grade slice's
 starting utilization without judging it, and judges the channels as before.
+The compact derivative is sized for 62%, and ``--target 0.62`` holds it to
+that figure within the same 1.5 points.
 
 Running
 -------
@@ -144,7 +146,9 @@ they are out of date, and then every check, and ends with one line
 ``N passed, N failed``. ``make own-NAME`` runs one check (``own-ir-sum`` for
 ``ir_sum``). ``TOP_CONFIG`` and ``BLOCK_CONFIG`` name the sign-off runs that
 the checks read; ``make grade-own-checks`` sets them, the slice's cell report
-and abstract, the functional SDC and ``--kept-outline`` for the 1.1 GHz grade.
+and abstract, the functional SDC and ``--kept-outline`` for the 1.1 GHz grade,
+and ``make compact-own-checks`` the same with ``--target 0.62`` for the
+compact derivative.
 
 A miss that is accepted for now is listed in ``signoff/pending`` with its
 figure, under a key without a colon, for example::
@@ -183,6 +187,9 @@ unread file gives 2 and fails the self-test too.
    * - ``floorplan_targets --kept-outline``
      - the same input
      - the channel missed
+   * - ``floorplan_targets --target 0.62``
+     - the same slice, with the wide channel closed to 4 um
+     - the 62% target missed (64.4%)
    * - ``latency``
      - a top report whose latency reads 7,115 cycles in one run
      - not D

@@ -930,3 +930,117 @@ path between the two clocks is bounded by its own exception, and the four
 handshake bounds of one core period become 909 ps. In the flow, where
 ``scan_en`` is left free so that the shift paths get hold repair, its paths
 into the register clock's flops get one core period as well.
+
+Compact derivative
+------------------
+
+Release 1.3 is a cheaper die for the same product: the 1.0 function of the
+slice and the 1.1 function of the top, at 1.0 GHz, with the 1.0 interfaces,
+in a smaller outline and with spare cells for fixes made in metal alone. The
+slice comes from the 1.0 slice RTL and the top from the patched copy of the
+register-port ECO, with no RTL change. The bench, the model, D = 7,114
+cycles, the constraints and every 1.0 limit stay, and the outline goals are
+22,300 um2 for the slice and 202,000 um2 for the top. The derivative builds
+in ``build/flow-compact`` from its own ``config.mk`` files, beside the
+released builds.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The core is sized for 62% starting utilization with the macros counted:
+6,130 um2 of macros and 7,578 um2 of synthesized cells over 0.62 is
+22,109 um2. The die width and one channel must span a whole number of the
+top's 10.8 um M7 strap pitches, so that the straps cross every slice at the
+same places, and of the two widths beside the square's side (148.7 um) we
+take the nearer, 146.88 um (14 pitches with the channel). Of the die heights
+on the 4.32 um step, 151.2 um brings the core nearest the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - 1.0
+   * - die
+     - 146.88 x 151.2 um (22,208 um2)
+     - 168.48 x 164.16 um (27,658 um2)
+   * - core
+     - 146.88 x 148.5 um, on the die's west and east edges, 2.16 um above
+       the south edge and 0.54 um below the north edge
+     - 164.16 x 159.84 um, 2.16 um inside the die
+   * - starting utilization
+     - 62.8% (macros counted)
+     - 52.2%
+   * - macros
+     - as in 1.0, with the columns on the die's west and east edges, the
+       south pairs 2.16 um above the south edge and the store hanging from
+       the north edge at the centre
+     -
+   * - pins
+     - north edge, M5, 0.24 um pitch, same order as 1.0, centred on the die
+     - the same on the wider die
+
+The south margin keeps the macros on the 2.16 um grid of the M4 and M5
+tracks. The north margin keeps the standard-cell rails and their vias off the
+pin edge: with the core on the die, the abstract's obstruction reached
+0.023 um past the pins, and the top's router found no access to any slice
+pin. The halos keep their 5 um on every macro pin edge. At 62% the placer
+filled the soft halos of 1.0 to 14% with logic (the 1.0 slice held 7% at
+most), so the derivative's halos block placement: the floorplan makes them
+hard, global placement keeps out of them, and after it each halo is cut into
+pieces of rows that leave out the fixed end caps and taps, which the detailed
+placer would otherwise reject. The clock tree step makes the pieces soft, so
+the tree and hold repair may buffer there.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps the 1.0 arrangement with the compact slices: two rows of four
+in strip order, 4.32 um channels, the 23.76 um spine and the 2.16 um margin.
+The die is 604.8 x 330.48 um (199,871 um2, 1.83:1). Slice origins lie
+151.2 um apart, 14 M7 strap pitches, so the slice's supply pins and the top's
+strap offsets are those of 1.0. The chip sees the 1.0 ports on the same edges
+in the same order, ``in_*`` on the west edge and ``out_*`` on the east edge
+within the spine, the register port, clocks, resets and scan on the south
+edge, at the same pitches about the die's centre lines.
+
+The bump plan is drawn again from the 1.0 rule over the new core: each rail
+has a bump every 40 um both ways, the two arrays offset by 20 um, with 16 um
+pads, 232 bumps in all, fed at 720 points on VDD and 644 on VSS. The power
+grid, its straps over the macros, M5 and M6 in the slice and M7 to M9 at the
+top, keeps the 1.0 widths and pitches.
+
+Spare cells
+~~~~~~~~~~~
+
+A later fix as large as the register-port ECO (30 gates and 7 flops) must
+find its cells within 40 um of any logic cell of either level, measured as
+the Manhattan distance between cell origins. A spare kit holds exactly that
+fix: the ECO's gate kinds (eight ``AO32x1``, six ``INVx1``, two ``AND4x1`` and
+one each of ``AND2x2``, ``AND3x1``, ``OR3x1``, ``OA22x2``, ``OA331x1``,
+``OA332x1`` and ``OAI21x1``), the buffers and inverters of hold, port and
+rebuffer repair (three ``BUFx2``, one ``BUFx4``, one ``BUFx6f``, two
+``INVx2``), seven ``SDFHx1`` scan flops, and five ``TIELOx1`` and one
+``TIEHIx1`` (43 cells, 5.6 um2, all LVT). One whole kit stands at each point
+of a grid, because a point at a corner or a macro edge reaches one cluster
+only, and split kits would need a denser grid.
+
+The kits go in after global placement and after the scan chains are
+stitched, so no chain takes a spare flop. Every input is tied low, the
+outputs are left open, and the gates and ties are dont_touch, but not the
+flops, which the tree builder would refuse. Each kit is laid out over a clear
+window of rows (8 x 4.32 um) at its grid point, so that legalization moves it
+by a few microns only. The grid with the fewest points that brings every row
+within 36 um of a window is taken, leaving 4 um for legalization. The routed
+layouts are held to the 40 um rule by the spare-cell check.
+
+Hold margins
+~~~~~~~~~~~~
+
+With the 1.0 margins (22 ps in the slice, 10 ps at the top and 25 ps on the
+top's core-clock inputs) the first routed derivative read +11.0 ps alone and
++10.0 ps at FF when both levels were timed flat, worst on the realign window's
+shift register inside the slices (layouts of bf247dd). The denser slice lost
+11 ps from the flow's figure to sign-off, where 1.0 lost 7 ps. The slice
+therefore repairs hold to 25 ps, and the top keeps its margins, since its own
+paths read +15 ps flat.

@@ -168,3 +168,21 @@ compact-equivalence-routed: eco-sources
 
 compact-dft: compact-layouts
 	$(COMPACT_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl
+
+# Further DRC draws of the derivative: sign-off's DRC checks a sample of windows, and each seed draws
+# another sample, each run in a folder of its own. The window count takes in the whole runs' own draws
+# where they exist (after make signoff-compact).
+COMPACT_DRC_SEEDS_mcf_slice_compact ?= 1 2 3 4
+COMPACT_DRC_SEEDS_mcf_compact ?= 1
+COMPACT_DRC_JOBS ?= 4
+.PHONY: compact-drc-draws compact-drc-draws-mcf_slice_compact compact-drc-draws-mcf_compact
+compact-drc-draws: compact-drc-draws-mcf_slice_compact compact-drc-draws-mcf_compact
+compact-drc-draws-mcf_slice_compact compact-drc-draws-mcf_compact: compact-drc-draws-%: compact-layouts
+	@status=0; for seed in $(COMPACT_DRC_SEEDS_$*); do \
+	  cd $(MCF_ROOT) && $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(COMPACT_DRC_JOBS) \
+	    --out build/signoff/drc-$*-seed$$seed || status=1; \
+	done; \
+	runs="$(foreach seed,$(COMPACT_DRC_SEEDS_$*),$(MCF_ROOT)/build/signoff/drc-$*-seed$(seed))"; \
+	test -f $(MCF_ROOT)/build/signoff/$*/report.json && runs="$(MCF_ROOT)/build/signoff/$* $$runs"; \
+	$(PYTHON) $(MCF_ROOT)/scripts/drc_windows.py $$runs --out $(MCF_ROOT)/build/signoff/drc-$*-windows.json || status=1; \
+	exit $$status

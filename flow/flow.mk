@@ -79,7 +79,7 @@ $(1)_PLAN := $(addprefix $(FLOW_BUILD)/$(1)/floorplan/,floorplan.mk macros.tcl p
 $(call stage,$(1),$(2),floorplan,synth plan,synth,$$($(1)_PLAN) $(MCF_ROOT)/constraints/$(1).sdc $(call grade_sdc,$(1)) \
   $(MCF_ROOT)/flow/scan_swap.tcl $(MCF_ROOT)/flow/$($(1)_PDN) $(MCF_ROOT)/flow/wire_rc.tcl $(MCF_ROOT)/flow/route_layers.tcl \
   $(MCF_ROOT)/flow/supply_sites.tcl $(MCF_ROOT)/flow/slice_pins.tcl $(MCF_ROOT)/flow/slice_feed_check.tcl \
-  $$($(1)_BLOCK_VIEWS),\
+  $(floorplan_scripts_$(GRADE)) $$($(1)_BLOCK_VIEWS),\
   DESIGN$(comma)LIBRARIES$(comma)FLOORPLAN,$$($(1)_RESULTS)/2_floorplan.odb)
 $(call stage,$(1),$(2),place,floorplan,floorplan,$(MCF_ROOT)/flow/scan_stitch.tcl $(MCF_ROOT)/flow/figures.tcl \
   $(MCF_ROOT)/flow/place_report.tcl $(place_hook) $(place_scripts_$(GRADE)),PLACEMENT,$$($(1)_RESULTS)/3_place.odb)
@@ -143,6 +143,8 @@ do-$(2)-gds:
 	$(if $($(1)_BLOCK_GDS),$(PYTHON) $(MCF_ROOT)/scripts/check_gds_merge.py $$($(1)_RESULTS)/6_final.gds $($(1)_BLOCK_GDS))
 endef
 comma := ,
+# Hooks of the compact derivative's floorplan, which the stage reads beside the common ones.
+floorplan_scripts_compact = $(MCF_ROOT)/flow/pdn_post_compact.tcl $(MCF_ROOT)/flow/pdn_macro_vias.tcl
 # Hooks of the compact derivative's placement, which the stage reads beside the common ones.
 place_scripts_compact = $(MCF_ROOT)/flow/global_place_compact.tcl $(MCF_ROOT)/flow/halos_rows.tcl \
   $(MCF_ROOT)/flow/global_place_spares.tcl $(MCF_ROOT)/flow/spares.tcl

@@ -24,7 +24,9 @@ export MACRO_PLACEMENT_TCL = $(MCF_FLOORPLAN)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export FOOTPRINT_TCL = $(MCF_FLOORPLAN)/pins.tcl
 export PDN_TCL = $(MCF_ROOT)/flow/pdn_slice.tcl
-export POST_PDN_TCL = $(MCF_ROOT)/flow/slice_pins.tcl
+# The grid drops no via where its M4 would stand beside the SRAMs' pin squares: pair 7's banks lie
+# under straps at their pin edges in this outline (M4.S.2 in the first compact top's DRC).
+export POST_PDN_TCL = $(MCF_ROOT)/flow/pdn_post_compact.tcl
 export POST_FLOORPLAN_TCL = $(MCF_ROOT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -186,3 +186,14 @@ compact-drc-draws-mcf_slice_compact compact-drc-draws-mcf_compact: compact-drc-d
 	test -f $(MCF_ROOT)/build/signoff/$*/report.json && runs="$(MCF_ROOT)/build/signoff/$* $$runs"; \
 	$(PYTHON) $(MCF_ROOT)/scripts/drc_windows.py $$runs --out $(MCF_ROOT)/build/signoff/drc-$*-windows.json || status=1; \
 	exit $$status
+
+# The nearest via on M4 inside each SRAM of the routed slices (1.0, 1.1 GHz grade, compact), from the
+# pin edge: under 0.064 um it can break the M4 end-to-end spacing against the wires on the pins.
+.PHONY: sram-pin-vias
+sram-pin-vias: layouts grade-layouts compact-layouts
+	@status=0; for build in flow flow-1100 flow-compact; do \
+	  $(PYTHON) $(MCF_ROOT)/scripts/sram_pin_vias.py \
+	    $(MCF_ROOT)/build/$$build/mcf_slice/results/asap7/mcf_slice/base/6_final.gds \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(MCF_ROOT)/build/sram_pin_vias_$$build.txt \
+	    && echo "sram-pin-vias: $$build PASS" || { echo "sram-pin-vias: $$build FAIL"; status=1; }; \
+	done; exit $$status

@@ -39,6 +39,26 @@ mcf_1100,setup_slack_ns,0.069796
 mcf_1100,synth_cells,12904
 mcf_1100,timed_endpoints,22018
 mcf_1100,wire_length_um,450469
+mcf_compact,bench_cycles,32673
+mcf_compact,bench_idle_from_ns,442.5
+mcf_compact,bench_idle_to_ns,3442.5
+mcf_compact,bench_in_samples_per_kcycle,4000
+mcf_compact,bench_latency_cycles,7114
+mcf_compact,bench_steady_from_ns,8545.5
+mcf_compact,bench_steady_to_ns,24928.5
+mcf_compact,cell_area_um2,3299.72
+mcf_compact,core_area_um2,13618.9
+mcf_compact,die_area_um2,199874
+mcf_compact,excepted_endpoints,556
+mcf_compact,exceptions,15
+mcf_compact,hold_slack_ns,0.011299
+mcf_compact,max_delays_ns,2.5
+mcf_compact,period_ns,1
+mcf_compact,power_mw,645.658
+mcf_compact,setup_slack_ns,0.094371
+mcf_compact,synth_cells,12902
+mcf_compact,timed_endpoints,22018
+mcf_compact,wire_length_um,409543
 mcf_eco1,bench_cycles,32673
 mcf_eco1,bench_idle_from_ns,442.5
 mcf_eco1,bench_idle_to_ns,3442.5
@@ -97,3 +117,22 @@ mcf_slice_1100,setup_slack_ns,0.050192
 mcf_slice_1100,synth_cells,53654
 mcf_slice_1100,timed_endpoints,49146
 mcf_slice_1100,wire_length_um,469036
+mcf_slice_compact,bench_cycles,32673
+mcf_slice_compact,bench_idle_from_ns,442.5
+mcf_slice_compact,bench_idle_to_ns,3442.5
+mcf_slice_compact,bench_in_samples_per_kcycle,4000
+mcf_slice_compact,bench_latency_cycles,7114
+mcf_slice_compact,bench_steady_from_ns,8545.5
+mcf_slice_compact,bench_steady_to_ns,24928.5
+mcf_slice_compact,cell_area_um2,9820.61
+mcf_slice_compact,core_area_um2,21811.7
+mcf_slice_compact,die_area_um2,22208.3
+mcf_slice_compact,excepted_endpoints,0
+mcf_slice_compact,exceptions,2
+mcf_slice_compact,hold_slack_ns,0.019259
+mcf_slice_compact,period_ns,1
+mcf_slice_compact,power_mw,78.7036
+mcf_slice_compact,setup_slack_ns,0.055996
+mcf_slice_compact,synth_cells,51869
+mcf_slice_compact,timed_endpoints,49146
+mcf_slice_compact,wire_length_um,421897

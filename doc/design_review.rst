@@ -422,6 +422,18 @@ the new slice outline before the first routed build (run record Release 1.3).
        +10.0 ps flat at FF.
      - thin hold margin
      - The slice repairs hold to 25 ps, set from that flat session.
+   * - CD8
+     - In the compact outline an M5 strap of the slice grid crosses the
+       supply stripes' pin ends of both banks of pair 7. The vias there put
+       their M4 36 and 38 nm from the wires that end on the SRAM pin
+       squares, under the 40 nm M4 end-to-end rule. The slice's five DRC
+       draws missed it; the top's DRC of the first clean run found 34
+       markers.
+     - breaks DRC
+     - The compact grid drops each M4 via within 0.1 um of an SRAM pin edge
+       (56 vias; each bank of pair 7 keeps 336). In the released slices the
+       nearest such via stands 0.138 um inside a pin edge, and they are
+       unchanged.
 
 New checks of release 1.3 and the runs that cover them:
 
@@ -433,12 +445,12 @@ New checks of release 1.3 and the runs that cover them:
      - run
    * - ``[frozen]`` ports of the compact slice, ports and pin order of the
        compact top, against the routed 1.0 databases
-     - the derivative's whole sign-off runs of the clean run (run record
-       Release 1.3)
+     - the derivative's whole sign-off runs of the second clean run, of
+       d279975 (run record Release 1.3)
    * - outline goals of 22,300 um2 and 202,000 um2
      - the same runs, ``goals``
    * - floorplan check at the 62% target (CD1)
-     - ``make signoff-compact`` of the clean run; seen to fail on a bad
+     - ``make signoff-compact`` of the second clean run; seen to fail on a bad
        input whose channels pass (``check-selftest`` in CI)
    * - spare-cell count and 40 um rule at both levels (CD4, CD5)
      - the same run, ``compact-spares``; seen to fail on copies without
@@ -449,9 +461,13 @@ New checks of release 1.3 and the runs that cover them:
      - the same run; seen to fail on one changed byte of the slice GDS
    * - layout check of the halos and chains (CD2, CD3, CD4)
      - every placement stage of the derivative's builds
-   * - further DRC draws of both levels
-     - ``signoff run ... --only drc --seed N``, four at the slice and one at
-       the top (run record Release 1.3)
+   * - nearest M4 via inside each SRAM of the three routed slices (CD8)
+     - ``make sram-pin-vias`` on the build of the second clean run; seen to
+       fail on the first clean run's compact slice
+   * - further DRC draws of both levels (CD8)
+     - ``make compact-drc-draws`` (``signoff run ... --only drc --seed N``),
+       four at the slice and one at the top, on the build of the second
+       clean run (run record Release 1.3)
 
 State at release
 ----------------

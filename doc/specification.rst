@@ -992,12 +992,21 @@ pieces of rows that leave out the fixed end caps and taps, which the detailed
 placer would otherwise reject. The clock tree step makes the pieces soft, so
 the tree and hold repair may buffer there.
 
+The slice grid keeps the 1.0 straps, whose places follow the core's west
+edge, so the macros now stand at other places under them. At both banks of
+pair 7 an M5 strap crosses the ends of the bank's M4 supply stripes, which
+begin 0.048 um inside the pin edge, and the vias there would stand 36 to
+38 nm from the wires that end on the pin squares, under the 40 nm M4
+end-to-end rule. The compact grid therefore drops every M4 via within 0.1 um
+of an SRAM pin edge: 28 at each bank of pair 7, which keeps 336 vias from
+the other straps.
+
 Top floorplan
 ~~~~~~~~~~~~~
 
 The top keeps the 1.0 arrangement with the compact slices: two rows of four
 in strip order, 4.32 um channels, the 23.76 um spine and the 2.16 um margin.
-The die is 604.8 x 330.48 um (199,871 um2, 1.83:1). Slice origins lie
+The die is 604.8 x 330.48 um (199,874 um2, 1.83:1). Slice origins lie
 151.2 um apart, 14 M7 strap pitches, so the slice's supply pins and the top's
 strap offsets are those of 1.0. The chip sees the 1.0 ports on the same edges
 in the same order, ``in_*`` on the west edge and ``out_*`` on the east edge

@@ -70,14 +70,21 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(HANDOFF_LAYOUTS)
 	  cp $($*_HANDOFF_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/$*/$*_signoff_$$(echo $$corner | tr A-Z a-z).spef; \
 	done
 	@mkdir -p $(HANDOFF_DIR)/$*/constraints
+	@# Each mode's resolved SDC is written at SS (LEVEL.MODE.resolved.sdc, for setup) and at FF
+	@# (LEVEL.MODE.ff.resolved.sdc, for hold): sign-off picks the reference register in each corner's
+	@# session, and the picks can differ (by 1.9 ps at FF in the compact slice).
 	@for mode in $(HANDOFF_MODES); do \
 	  log=$(HANDOFF_DIR)/logs/$*/sdc_$$mode.log; \
 	  sdc=$(MCF_ROOT)/constraints/$*$(G).$$mode.sdc; test -f $$sdc || sdc=$(MCF_ROOT)/constraints/$*.$$mode.sdc; \
 	  echo "handoff: $* $$mode constraints from $$(basename $$sdc)"; \
-	  PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_HANDOFF_RESULTS) MACRO_LIBS="$($*_HANDOFF_LIBS)" \
-	    SPEF=$(HANDOFF_DIR)/$*/$*_signoff_ss.spef SDC=$$sdc \
-	    RESOLVED=$(HANDOFF_DIR)/$*/constraints/$*.$$mode.resolved.sdc \
-	    $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  for corner in ss ff; do \
+	    resolved=$*.$$mode.resolved.sdc; test $$corner = ff && resolved=$*.$$mode.ff.resolved.sdc; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$($*_HANDOFF_RESULTS) MACRO_LIBS="$($*_HANDOFF_LIBS)" \
+	      SPEF=$(HANDOFF_DIR)/$*/$*_signoff_$$corner.spef SDC=$$sdc SDC_CORNER=$$corner \
+	      RESOLVED=$(HANDOFF_DIR)/$*/constraints/$$resolved \
+	      $(HANDOFF_RUN) $(MCF_ROOT)/flow/handoff_sdc.tcl > $${log%.log}_$$corner.log 2>&1 \
+	      || { tail -20 $${log%.log}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	$(PYTHON) $(MCF_ROOT)/scripts/handoff_manifest.py $* --folder $(HANDOFF_DIR)/$* --repo $(MCF_ROOT) \
 	  --config $($*_HANDOFF_CONFIG) --source $($*_HANDOFF_RESULTS)/6_final.odb $($*_HANDOFF_RESULTS)/6_final.gds $($*_HANDOFF_FROM)
@@ -141,7 +148,9 @@ handoff-sdc-check-mcf: handoff-mcf_slice
 $(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS)): handoff-sdc-check-%: handoff-%
 	rm -rf $(HANDOFF_SDC_CHECK)/$* && mkdir -p $(HANDOFF_SDC_CHECK)/$*
 	@for mode in $(HANDOFF_MODES); do for corner in ss ff; do \
-	  $(call sdc_session,$*,$${mode},$${corner},$(HANDOFF_DIR)/$*/constraints/$*.$${mode}.resolved.sdc,$(HANDOFF_SDC_CHECK)/$*); \
+	  resolved=$(HANDOFF_DIR)/$*/constraints/$*.$${mode}.resolved.sdc; \
+	  test $${corner} = ff && resolved=$(HANDOFF_DIR)/$*/constraints/$*.$${mode}.ff.resolved.sdc; \
+	  $(call sdc_session,$*,$${mode},$${corner},$${resolved},$(HANDOFF_SDC_CHECK)/$*); \
 	done; done
 	@status=0; for mode in $(HANDOFF_MODES); do \
 	  $(call sdc_compare,$*,$${mode},$(HANDOFF_SDC_CHECK)/$*) || status=1; \

@@ -71,11 +71,12 @@ def copy_modes(config, repo, folder):
     return listed, list(external.values())
 
 
-def resolved_modes(design, modes, folder):
-    """Each mode's SDC as the timer wrote it, which needs no other file."""
+def resolved_modes(design, modes, folder, corner=""):
+    """Each mode's SDC as the timer wrote it, which needs no other file: for setup at SS, or with
+    corner 'ff.' for hold at FF."""
     found = {}
     for mode in modes:
-        name = f"constraints/{design}.{mode}.resolved.sdc"
+        name = f"constraints/{design}.{mode}.{corner}resolved.sdc"
         if not (folder / name).is_file():
             sys.exit(f"handoff manifest: {folder / name} does not exist")
         found[mode] = name
@@ -99,6 +100,7 @@ def main():
 
     modes, external = copy_modes(repo / args.config, repo, folder)
     resolved = resolved_modes(args.design, modes, folder)
+    resolved_hold = resolved_modes(args.design, modes, folder, "ff.")
 
     changes = git(repo, "status", "--porcelain").splitlines()
     files = [entry(path, path.relative_to(folder).as_posix()) for path in sorted(folder.rglob("*"))
@@ -110,6 +112,7 @@ def main():
         "work_tree_changes": changes,
         "modes": modes,
         "resolved_modes": resolved,
+        "resolved_modes_hold_ff": resolved_hold,
         "external": external,
         "from": [entry(pathlib.Path(path), str(pathlib.Path(path).resolve())) for path in args.source],
         "files": files,

@@ -694,7 +694,13 @@ without the sign-off command. The source SDCs stay beside it.
 
 The resolved SDCs are written on sign-off's own parasitics, which the hand-off
 holds as ``LEVEL_signoff_ss.spef``, ``_tt`` and ``_ff``, next to the flow's
-extraction (``LEVEL_rcN.spef``). The reference registers are picked at SS:
+extraction (``LEVEL_rcN.spef``). Each is written twice from commit 07ea97b
+on: ``LEVEL.MODE.resolved.sdc`` at SS, for setup, and
+``LEVEL.MODE.ff.resolved.sdc`` at FF, for hold, since sign-off picks the
+reference register in each corner's session (see Compact derivative). The
+released levels' hand-off above predates that and holds the SS file alone,
+whose reference registers served both corners within 1 ps. The reference
+registers picked at SS:
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +738,8 @@ OpenSTA needs the same.
 loads only hand-off files: the netlist, sign-off's parasitics of the corner,
 the slice's hand-off views for the top and the kit's standard-cell and SRAM
 Liberty. It compares the slack of every port with that of the level's sign-off
-run, setup at SS and hold at FF (``build/handoff/sdc_check/LEVEL/LEVEL.MODE.txt``).
+run, setup at SS with the SS file and hold at FF with the FF file
+(``build/handoff/sdc_check/LEVEL/LEVEL.MODE.txt``).
 Sign-off lists the worst path to each endpoint, so a port's slack there is its
 own at an output and the worst of the paths it starts at an input. The check
 takes the same paths on the hand-off side. A few inputs start no endpoint's
@@ -817,6 +824,140 @@ the same files, manifest and checks as the released levels
 Liberty views agreed with its layout within 9.0 ps at SS and 5.4 ps at FF
 without the CRPR credit, and the resolved SDCs timed every port of both
 levels within 0.8 ps of sign-off (run record Release 1.2).
+
+Compact derivative
+------------------
+
+Release 1.3 is a compact derivative of the 1.0 GHz block with the same
+function, clocks and interfaces in a smaller outline (Faujasite-MCF
+specification, Compact derivative). It does not drop into the 1.0 footprint:
+the chip floorplan, the bump array and the pin places must be drawn for it.
+The figures below are read from the derivative's layouts of d279975 (a
+clean ``make signoff-compact SIGNOFF_FLAGS=--record``) and its hand-off.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - 1.0
+   * - ``mcf`` outline
+     - 604.8 x 330.48 um (199,874 um2)
+     - 691.2 x 356.4 um (246,344 um2)
+   * - ``mcf_slice`` outline
+     - 146.88 x 151.2 um (22,208 um2)
+     - 168.48 x 164.16 um (27,658 um2)
+   * - slice origins in the top
+     - x = 2.16, 153.36, 304.56, 455.76 um; south row R0 at y = 2.16 um,
+       north row MX at y = 177.12 um
+     - x = 2.16, 174.96, 347.76, 520.56 um; y = 2.16 and 190.08 um
+
+The chip sees the same 410 signal pins of ``mcf`` on the same edges, layers
+and in the same order, with the same pin shapes and pitches. Only their
+places move, and on each edge by one amount:
+
+- south edge (register port, clocks, resets, scan; M7): 43.2 um to the west,
+  so ``clk`` is at x = 302.416 um (1.0: 345.616 um) and ``reg_clk`` at
+  x = 263.504 um (1.0: 306.704 um);
+- west edge (``in_*``) and east edge (``out_*``), M4 within the spine:
+  12.96 um to the south, so ``in_valid`` is at y = 155.868 um (1.0:
+  168.828 um).
+
+The slice's 412 signal pins stay on M5 on its north edge at 0.24 um and move
+10.8 um to the west in the slice's own coordinates (``clk`` at x = 73.452 um,
+1.0: 84.252 um), since the pin row stays centred on the narrower die. The
+frozen check of each configuration compares the routed derivative with the
+routed 1.0 database of its level: the top keeps ``ports`` and ``pin_order``,
+the slice ``ports`` (run record Release 1.3, the clean run). The abstracts
+``mcf.lef`` and ``mcf_slice.lef`` of ``build/handoff-compact`` are new files,
+and the chip must take the pin places from them, not from the 1.0 tables
+above.
+
+Supplies, bumps and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mesh keeps the 1.0 widths and pitches (M7 straps of 0.544 um at
+10.8 um, M8 and M9 straps of 1.6 um at 8 um for each net), and each slice's
+supply pins are at the same places on its M6 straps as in 1.0, since the
+slice origins lie a whole number of M7 strap pitches apart. The bump plan is
+the 1.0 rule drawn over the new outline, 40 um between bumps of one rail,
+the arrays offset by 20 um both ways, 16 um pads:
+
+- ``VDD`` bumps at (20 + 40i, 20 + 40j) um, 15 by 8, 120 bumps,
+- ``VSS`` bumps at (40 + 40i, 40 + 40j) um, 14 by 8, 112 bumps,
+
+fed at 720 points on ``VDD`` and 644 on ``VSS`` (``make compact-top-sources``
+writes them, and ``make compact-sources`` fails when the configuration's list
+differs). The drop was run at the derivative's own power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - compact
+     - 1.0 (Supplies and power)
+   * - slice power on the workload
+     - 78.7 mW, 48.2 mW of it in the 17 SRAMs (typical view, an estimate)
+     - 78.4 mW, 48.2 mW in the SRAMs
+   * - block power
+     - about 0.65 W (645.7 mW), about 0.92 A on each rail
+     - about 0.64 W, about 0.92 A
+   * - static drop inside a slice
+     - 0.30% on ``VDD``, 0.32% on ``VSS``
+     - 0.33%
+   * - static drop of the top grid
+     - 0.57% on ``VDD``, 0.64% on ``VSS``
+     - 0.54% on ``VDD``, 0.56% on ``VSS``
+   * - both added (limit 3%, shares 0.5% and 2.5%)
+     - 0.96%
+     - 0.89%
+
+The top's worst points lie on leaf clock buffers in the spine, at
+(403.5, 158.5) um on ``VDD`` and (15.1, 169.0) um on ``VSS``; the slice's on
+the supply pins of bank 3B, at (138.5, 108.0) um in its own coordinates. The
+block draws the same power from a 19% smaller area, so its power density is
+about 23% higher (3.2 W/mm2 over the die against 2.6).
+
+A coarser bump plan needs the derivative's drop run again: the coarser
+pitches of Coarser bump plans were judged on the 1.0 top.
+
+Timing views and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views into ``build/handoff-compact``
+with the same files, manifest and checks as the released levels
+(``make handoff-compact`` alone), each corner's Liberty view in a session of
+its own, without driving cells. The chip must time the derivative with these
+views and its resolved SDCs; the port budgets, the clocks and the derates are
+those of 1.0.
+
+The slice view's clock latency is 159.2 to 213.0 ps at SS, 119.7 to
+163.1 ps at TT and 97.7 to 135.1 ps at FF (1.0: 170.6 to 219.8, 129.6 to
+167.7 and 106.4 to 138.7 ps); the top's ``clk`` latency is 147.9 to
+390.6 ps at SS and 95.2 to 257.6 ps at FF, and ``reg_clk``'s 90.1 to
+110.0 ps and 64.5 to 79.8 ps. The top's Liberty views agreed with its layout
+within 10.2 ps at SS and 5.6 ps at FF without the CRPR credit (up to 62.3 ps
+pessimistic with it), as for 1.0.
+
+Each mode's resolved SDC now comes in two files: ``LEVEL.MODE.resolved.sdc``,
+resolved at SS, for setup, and ``LEVEL.MODE.ff.resolved.sdc``, resolved at
+FF, for hold (listed under ``resolved_modes_hold_ff`` in the manifest).
+Sign-off picks the register nearest the mean clock arrival in each corner's
+session, and in the compact slice the FF pick lies 1.9 ps from the SS one:
+read back with the SS file, every slice port's hold slack differed from
+sign-off's by 1.9 ps. With the two files, every port of both levels agrees
+with sign-off within 0.2 ps (``make handoff-compact`` on the build of
+d279975, from commit 07ea97b).
+
+Both levels carry spare cells for fixes made in metal alone: at the slice
+1,075 cells in 25 kits, at the top 559 in 13 kits, with inputs tied low,
+outputs open and off the scan chains (Faujasite-MCF specification, Spare
+cells). They appear in the netlists and the GDS as cells named
+``spare_*``; a chip netlist comparison must keep them, and a chip-level
+clean-up must not remove them as unloaded logic.
 
 Open items
 ----------

@@ -383,3 +383,91 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 19,664 placed
      - r09
+   * - floorplan study, hard halos in row pieces
+     - before bf247dd
+     - ``mcf_slice_compact``
+     - global route
+     - +34.9
+     - 0
+     - not read
+     - 12 gcell edges one track over adjusted capacity, all with free tracks
+     - not routed
+     - not read
+     - r10
+   * - first routed derivative, work sign-off
+     - bf247dd
+     - ``mcf_slice_compact``
+     - layout and timing checks
+     - +52.6
+     - 0
+     - +11.0
+     - not read
+     - 0
+     - not read
+     - r10
+   * - first routed derivative, work sign-off
+     - bf247dd
+     - ``mcf_compact``
+     - layout and timing checks, frozen
+     - +137.5
+     - 0
+     - +12.7
+     - not read
+     - 0
+     - not read
+     - r10
+   * - first clean ``make signoff-compact``, recorded
+     - f3bce57
+     - ``mcf_slice_compact``
+     - sign-off
+     - +56.0
+     - 0
+     - +19.3
+     - 6 gcell edges over adjusted capacity, free tracks
+     - 0
+     - 68,128 placed
+     - r10
+   * - first clean ``make signoff-compact``, recorded
+     - f3bce57
+     - ``mcf_compact``
+     - sign-off, DRC failed (34 M4.S.2 markers at pair 7's pin edges)
+     - +94.4
+     - 0
+     - +11.3
+     - 11 gcell edges over adjusted capacity, free tracks
+     - 0
+     - 20,957 placed
+     - r10
+   * - clean ``make signoff-compact``, recorded
+     - d279975
+     - ``mcf_slice_compact``
+     - sign-off
+     - +56.0
+     - 0
+     - +19.3
+     - 6 gcell edges over adjusted capacity, free tracks
+     - 0
+     - 68,128 placed
+     - r10
+   * - clean ``make signoff-compact``, recorded
+     - d279975
+     - ``mcf_compact``
+     - sign-off
+     - +94.4
+     - 0
+     - +11.3
+     - 11 gcell edges over adjusted capacity, free tracks
+     - 0
+     - 20,957 placed
+     - r10
+   * - further DRC draws, seeds 1 to 4
+     - d279975 build
+     - ``mcf_slice_compact``
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - as above
+     - 0 judged markers in each draw
+     - 68,128 placed
+     - r10

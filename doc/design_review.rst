@@ -434,6 +434,14 @@ the new slice outline before the first routed build (run record Release 1.3).
        (56 vias; each bank of pair 7 keeps 336). In the released slices the
        nearest such via stands 0.138 um inside a pin edge, and they are
        unchanged.
+   * - CD9
+     - The hand-off resolved each mode's SDC at SS only, while sign-off
+       picks the reference register in each corner's session. In the compact
+       slice the FF pick lies 1.9 ps from the SS one, and the read-back check
+       of the hand-off failed on every port's hold slack by 1.9 ps.
+     - chip hold budgets off by 1.9 ps
+     - Each mode's SDC is also resolved at FF (``LEVEL.MODE.ff.resolved.sdc``)
+       and read back for hold; every port then agrees within 0.2 ps.
 
 New checks of release 1.3 and the runs that cover them:
 
@@ -464,6 +472,11 @@ New checks of release 1.3 and the runs that cover them:
    * - nearest M4 via inside each SRAM of the three routed slices (CD8)
      - ``make sram-pin-vias`` on the build of the second clean run; seen to
        fail on the first clean run's compact slice
+   * - read-back of the resolved SDCs at SS and FF (CD9)
+     - ``make handoff-compact`` on the build of the second clean run, from
+       07ea97b; it first failed on the SS file alone, as above (the
+       comparison's selftest, ``handoff-sdc-selftest``, was not run again
+       for this release)
    * - further DRC draws of both levels (CD8)
      - ``make compact-drc-draws`` (``signoff run ... --only drc --seed N``),
        four at the slice and one at the top, on the build of the second

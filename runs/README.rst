@@ -471,3 +471,36 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0 judged markers in each draw
      - 68,128 placed
      - r10
+   * - release run
+     - d279975 build, record d8f0779
+     - ``mcf_slice_compact``
+     - sign-off, release bars
+     - +56.0
+     - 0
+     - +19.3
+     - as recorded
+     - 0
+     - 68,128 placed
+     - r10
+   * - release run
+     - d279975 build, record d8f0779
+     - ``mcf_compact``
+     - sign-off, release bars
+     - +94.4
+     - 0
+     - +11.3
+     - as recorded
+     - 0
+     - 20,957 placed
+     - r10
+   * - further DRC draw, seed 1
+     - d279975 build
+     - ``mcf_compact``
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - as above
+     - 0 judged markers
+     - 20,957 placed
+     - r10

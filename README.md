@@ -14,8 +14,178 @@ level (`mcf`).
 
 ## Status
 
-**Release 1.2 signed off: the 1.1 GHz grade of the whole block, a drop-in for
-the 1.0 footprint with the 1.1 function.** The grade's figures come from one
+**Release 1.3: the compact derivative of the 1.0 GHz block, 19.7% less slice
+area and 18.9% less block area, with spare cells for metal-only fixes, signed
+off at both levels.** Its figures come from one
+`make signoff-compact SIGNOFF_FLAGS=--record` of a clean checkout of commit
+d279975, which built the released layouts, the 1.1 GHz grade and the
+derivative from an empty `build/` and ran the whole sign-off of
+`mcf_slice_compact` and `mcf_compact` (mutants and coverage on the locked
+bench), the project's six own checks at the 62% target, the feed-point and
+spare-cell checks, the equivalence of both routed netlists with their RTL,
+the scan and reset simulations of the derivative's netlists and the
+released-views check (run record Release 1.3 in `runs/`). Both levels read **SIGNOFF PASS** (slice 28
+passed, top 29 passed), with 0 changes to the frozen ports (and the top's
+pin order) against the routed 1.0 databases; all six own checks, the
+feed-point, spare-cell, equivalence, scan, reset and released-views checks
+pass, and nothing stands in `signoff/pending`.
+
+The release runs on that build, one at a time against the record that the
+clean run wrote (committed as d8f0779), gave **SIGNOFF PASS** for
+`mcf_slice_compact` (29 passed, record within 2%) and `mcf_compact` (30 passed, record within 2%).
+`make handoff-compact` on that build, from commit 07ea97b, handed the
+derivative off and passed its checks: the top's Liberty views agree with its
+layout within 10.2 ps at SS and 5.6 ps at FF without the CRPR credit, and
+the resolved SDCs, now written at SS for setup and at FF for hold, time
+every port of both levels within 0.2 ps of sign-off. The first hand-off,
+with the SS files alone, had failed by 1.9 ps on every slice port's hold
+slack (Design review, CD9).
+
+A first clean run of commit f3bce57 signed off the slice but failed the
+top's DRC: 34 M4 end-to-end markers at the pin edges of the slice's pair 7
+banks, where supply vias of the compact grid stood 36 to 38 nm from the
+wires on the SRAM pins. Commit d279975 drops those vias (Design review,
+CD8); the slice's own five DRC draws had not reached them.
+
+Releases 1.0, 1.1 and 1.2 still build and stay as released: in the same
+clean build all 23 final views of the manifest (the 1.0 slice's DEF, GDS,
+netlist, LEF and Liberty, both 1.0 GHz tops' DEF, GDS and netlist, and the
+1.1 GHz grade's final views, whose hashes come from the recorded clean build
+of c3dc473) matched (`make released-views`). Their sign-off, release runs and
+hand-off are those of releases 1.1 (commit b863fe9) and 1.2 (commit c3dc473).
+
+| target | limit | compact derivative (d279975) | 1.0 GHz block, 1.1 top (b863fe9) | verdict |
+| --- | --- | --- | --- | --- |
+| core clock, setup at SS | slack >= 0 at 1,000 ps | slice +56.0 ps, top +94.4 ps | slice +63.4 ps, top +129.8 ps | met |
+| hold at FF, each level | slack >= 0 | slice +19.3 ps, top +11.3 ps | slice +14.7 ps, top +12.7 ps | met |
+| setup and hold, flat over both levels | slack >= 0 | +56.0 ps, +11.3 ps | +62.9 ps, +12.7 ps | met |
+| skew of clk over every sink | 100 ps | 40.2 ps over 97,319 sinks | 46.5 ps | met |
+| sustained input rate | 3,990 samples per kcycle | 4,000 | 4,000 | met |
+| latency | D = 7,114 cycles | 7,114 on every beat | 7,114 on every beat | met |
+| idle over workload cell power | 15% | 3.8% | 3.8% | met |
+| SLVT share | 32% | 3.9% | 4.3% | met |
+| starting utilization, slice | 62% within 1.5 points | 62.8% | 52.2% (target 53%) | met |
+| outline | slice 22,300 um2, top 202,000 um2 | 22,208 um2 (146.88 x 151.2 um), 199,874 um2 (604.8 x 330.48 um) | 27,658 um2, 246,344 um2 | met |
+| channels between slices | 12 um | 4.32 um | 4.32 um | met |
+| static IR drop per rail, each level | 3% | slice 0.32%, top 0.64% | slice 0.33%, top 0.56% | met |
+| static IR drop, both levels added | 3% (0.5% slice, 2.5% top) | 0.96% | 0.89% | met |
+| chip interface against the routed 1.0 databases | top: ports and pin order; slice: ports | 0 changes at both levels | | met |
+| spare cells for a fix of 37 cells (7 flops) within 40 um of every logic cell | kept off the scan chains | slice 1,075 cells in 25 kits (140.7 um2, 1.07% of the standard-cell area), top 559 in 13 kits (73.2 um2, 0.54%); every logic cell in reach | none | met |
+| tile stores on 128x64 macros | 16 per slice, same read latency | 16 `fakeram7_128x64` and one `fakeram7_256x32` per slice, 136 in all | the same | met |
+| mutants caught | 85% all, 70% control | top 90% and 85%, slice 90% and 100% | top 90% and 85%, slice 90% and 100% | met |
+| coverage | 90% lines and branches | top 100% and 99.8%, slice 100% and 100% | top 100% and 99.8%, slice 100% and 100% | met |
+| slice cells | 78,000 synthesized | 51,869 synthesized, 68,128 placed | 51,869, 64,350 | met |
+| DRC, LVS, routing | clean | clean at both levels (DRC on sampled windows, five draws at the slice covering 132 of its 240 windows and two at the top covering 641 of 2,074) | clean | met |
+| routed netlists equal to the RTL | proved | slice, top (against the 1.1 RTL) | slice, 1.0 top, ECO top | met |
+| power on the workload, TT | | 0.65 W, slice 78.7 mW | 0.64 W, slice 78.4 mW | reported |
+
+The SRAM views are typical only, so every figure that involves an SRAM
+(its timing, the power and the drop) is an estimate. What the runs left out
+(DRC windows, no device-level LVS on this kit, scan held off in the netlist
+comparisons, no trial fix with the spare cells) is listed in the release
+records. The known weaknesses of the design and the bench, among them the
+surviving mutants, are listed in the design review. None breaks a
+requirement.
+
+## Release 1.3
+
+Release 1.3 is a cheaper die for the same product: the 1.0 slice RTL and the
+1.1 top function (the patched copy of `eco/mcf_eco1/`) at 1.0 GHz, with no
+RTL change, in a smaller outline at 62% starting utilization, with spare
+cells at both levels (specification, Compact derivative). The locked bench,
+the model and D = 7,114 cycles stay.
+
+![routed compact slice](doc/images/mcf_slice_compact_routed.png)
+
+![spare cells in the compact slice](doc/images/mcf_slice_compact_spares.png)
+
+The pictures show the routed compact slice (M5 and above) and its 25 spare
+kits, drawn by `make compact-images` from the recorded build of d279975 (the
+files equal those committed before it); the top's pictures are
+`doc/images/mcf_compact_routed.png` and `doc/images/mcf_compact_spares.png`.
+
+| figure | compact | 1.0 | saved |
+| --- | --- | --- | --- |
+| slice die | 146.88 x 151.2 um, 22,208 um2 | 168.48 x 164.16 um, 27,658 um2 | 19.7% |
+| slice core | 21,812 um2 | 26,239 um2 | 16.9% |
+| top die | 604.8 x 330.48 um, 199,874 um2 (1.83:1) | 691.2 x 356.4 um, 246,344 um2 | 18.9% |
+| slice utilization, starting and final | 62.8%, 73.5% | 52.2%, 59.8% | |
+| slice wire length | 421,897 um | 454,736 um | 7.2% |
+
+The floorplan study placed and globally routed the frozen netlist in the new
+outline first. At 62% the placer filled the SRAM halos with logic, so the
+derivative's halos are hard through placement, cut into row pieces around
+the fixed cells; the core stands 0.54 um below the slice's pin edge, since
+the top found no access to the slice pins with the core on the die. Global
+routing then left 6 gcell edges one track over the adjusted capacity in the
+slice (1.0: 1) and 11 at the top (1.0: 25), all with free tracks. The slice
+repairs hold to 25 ps, set from the first routed derivative's flat session.
+The spare kits hold the register-port ECO's 30 gate kinds and 7 scan flops
+with the repairs' buffers; they go in after global placement, tied low and
+off the chains, on a grid chosen so that every row lies within 36 um of a
+kit. The run record Release 1.3 has each step, the before and after table
+and the DRC draws.
+
+`make compact-layouts` builds the derivative in `build/flow-compact` from its
+own `config.mk` files (`flow/mcf_slice_compact/`, `flow/mcf_compact/`) beside
+the released builds, and `make signoff-compact` signs it off; `make signoff`
+runs it after the released configurations and the grade. `make release` and
+`make handoff` cover it, its views in `build/handoff-compact`.
+`make compact-drc-draws` runs the further DRC draws. The integration notes
+(Compact derivative) say what changes for chip integration: a new abstract
+at both levels with the same pins on the same edges in the same order, a new
+bump plan and the derivative's power.
+
+Still open: the design review's known weaknesses, as for 1.2; the released levels'
+hand-off was not written again with the FF resolved SDCs (their picks agreed
+within 1 ps); no trial fix has been made with the spare cells; DRC was run on
+sampled windows only (55% of the slice's, 31% of the top's); the
+comparison's selftest of the hand-off read-back was not run again; a bump
+array coarser than 40 um needs the derivative's drop run again.
+
+## Release 1.2
+
+Release 1.2 is the 1.1 GHz grade, with `clk` at 909 ps, for high-frame-rate
+systems (specification, 1.1 GHz grade). It is signed off from commit c3dc473
+and drops into the place of the 1.0 block: both levels keep the 1.0 outline,
+ports, pin shapes and pin order, as the grade's frozen checks against the
+routed 1.0 databases confirm, so the chip floorplan, the slice sites and
+channels, the bump plan and both LEF abstracts stay as they are. The slice is
+built from the 1.0 slice RTL and the top from the 1.1 function (the patched
+copy of `eco/mcf_eco1/`), with no RTL change. The locked bench, the model and
+D = 7,114 cycles are those of 1.1, run at 909 ps.
+
+![routed 1.1 GHz slice](doc/images/mcf_slice_1100_routed.png)
+
+The picture shows the routed grade slice (M5 and above), drawn by
+`make grade-images` from the grade layouts of c3dc473.
+
+At 909 ps the routed 1.0 slice missed by 27.6 ps on 78 endpoints, all deep
+arithmetic in the interpolators, the wall filter and the correlator, cell
+delay rather than wire. Synthesis at the grade's period with the 1.0 flow
+closed the slice on the first build (+50.2 ps). The first top missed by
+614 ps on a path that the period itself made: at 909 ps the nearest `clk`
+and `reg_clk` edges are 1 ps apart, and the flow's free `scan_en` reached the
+register clock's flops that way. The grade's constraints bound it, and the
+handshake crossings get one grade period; the second build closed (+69.8 ps).
+Power rises about 10%, to 0.71 W, leakage stays within 1%, and SLVT rises
+from 4.3% to 6.1% of the cells. The run record Release 1.2 has the path
+classes, both builds and the before and after table.
+
+`make grade-layouts` builds the grade in `build/flow-1100` from its own
+`config.mk` and SDC (`flow/*_1100/`, `constraints/*_1100*.sdc`), beside the
+released builds, and `make signoff-1100` signs it off. `make signoff` runs
+the released configurations, the released-views check and then the grade;
+`make release` and `make handoff` cover the grade as well, its views in
+`build/handoff-1100`. The integration notes (1.1 GHz grade) say what changes
+for chip integration: the Liberty views and the power, not the LEF.
+
+Still open: the design review's known weaknesses, as for 1.1.
+
+### Sign-off of release 1.2
+
+Release 1.2 signed off the 1.1 GHz grade of the whole block, a drop-in for
+the 1.0 footprint with the 1.1 function. The grade's figures come from one
 `make signoff-1100 SIGNOFF_FLAGS=--record` of a clean checkout of commit
 c3dc473, which built the released layouts and the grade from an empty
 `build/` and ran the whole sign-off of `mcf_slice_1100` and `mcf_1100`, the
@@ -68,45 +238,6 @@ comparisons) is listed in the release records. The known weaknesses of the
 design and the bench, among them the surviving mutants and those found for
 release 1.1, are listed in the design review. None breaks a requirement.
 
-## Release 1.2
-
-Release 1.2 is the 1.1 GHz grade, with `clk` at 909 ps, for high-frame-rate
-systems (specification, 1.1 GHz grade). It is signed off from commit c3dc473
-and drops into the place of the 1.0 block: both levels keep the 1.0 outline,
-ports, pin shapes and pin order, as the grade's frozen checks against the
-routed 1.0 databases confirm, so the chip floorplan, the slice sites and
-channels, the bump plan and both LEF abstracts stay as they are. The slice is
-built from the 1.0 slice RTL and the top from the 1.1 function (the patched
-copy of `eco/mcf_eco1/`), with no RTL change. The locked bench, the model and
-D = 7,114 cycles are those of 1.1, run at 909 ps.
-
-![routed 1.1 GHz slice](doc/images/mcf_slice_1100_routed.png)
-
-The picture shows the routed grade slice (M5 and above), drawn by
-`make grade-images` from the grade layouts of c3dc473.
-
-At 909 ps the routed 1.0 slice missed by 27.6 ps on 78 endpoints, all deep
-arithmetic in the interpolators, the wall filter and the correlator, cell
-delay rather than wire. Synthesis at the grade's period with the 1.0 flow
-closed the slice on the first build (+50.2 ps). The first top missed by
-614 ps on a path that the period itself made: at 909 ps the nearest `clk`
-and `reg_clk` edges are 1 ps apart, and the flow's free `scan_en` reached the
-register clock's flops that way. The grade's constraints bound it, and the
-handshake crossings get one grade period; the second build closed (+69.8 ps).
-Power rises about 10%, to 0.71 W, leakage stays within 1%, and SLVT rises
-from 4.3% to 6.1% of the cells. The run record Release 1.2 has the path
-classes, both builds and the before and after table.
-
-`make grade-layouts` builds the grade in `build/flow-1100` from its own
-`config.mk` and SDC (`flow/*_1100/`, `constraints/*_1100*.sdc`), beside the
-released builds, and `make signoff-1100` signs it off. `make signoff` runs
-the released configurations, the released-views check and then the grade;
-`make release` and `make handoff` cover the grade as well, its views in
-`build/handoff-1100`. The integration notes (1.1 GHz grade) say what changes
-for chip integration: the Liberty views and the power, not the LEF.
-
-Still open: the design review's known weaknesses, as for 1.1.
-
 ## Release 1.1
 
 Release 1.1 is a functional ECO of the top's register port on the routed 1.0
@@ -155,9 +286,9 @@ checkout, with the commands that `make release` (added in 69737b9) now holds,
 and its figures are those of the 1.0 top in the run record Release 1.0. From
 a clean checkout the steps are:
 
-    make signoff SIGNOFF_FLAGS=--record   # both levels, the ECO and the grade to GDS, sign-off, own checks, equivalence
-    make release                          # the release runs of all five configurations, one at a time
-    make handoff                          # the views for chip integration, in build/handoff/ and build/handoff-1100/
+    make signoff SIGNOFF_FLAGS=--record   # both levels, the ECO, the grade and the derivative to GDS, sign-off, own checks, equivalence
+    make release                          # the release runs of all seven configurations, one at a time
+    make handoff                          # the views for chip integration, in build/handoff/, build/handoff-1100/ and build/handoff-compact/
 
 The hand-off holds, for `mcf_slice` and the ECO top, the merged GDS, the LEF
 abstract, Liberty at SS, TT and FF, the netlist with and without supplies,
@@ -175,7 +306,7 @@ the tile-store read slack of each bank pair).
 | `model/` | Python reference model and the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
 | `eco/` | the release 1.1 ECO's RTL and bench patches and its design file |
-| `designs/` | design files of the slice and of the 1.1 GHz grade's levels |
+| `designs/` | design files of the slice, of the 1.1 GHz grade's levels and of the compact derivative's |
 | `tb/` | top-level testbench, SRAM and clock-gate simulation models, scan and reset benches |
 | `tests/cases/` | vectors written by the model (generated, with their generator) |
 | `constraints/` | SDC by level and mode |
@@ -198,9 +329,10 @@ fresh run of the feed-point script on the top floorplan.
 and runs the sign-off command on the three released configurations, the
 project's own checks on both tops, the equivalence of the routed netlists,
 the ECO's scan and reset simulations and the released-views check, and then
-`make signoff-1100`, the same for the 1.1 GHz grade. CI also runs the
-ECO's and the grade's benches. `make signoff SIGNOFF_FLAGS=--record` records
-the runs' figures in `runs/signoff.csv`. `make release` then runs the five
+`make signoff-1100`, the same for the 1.1 GHz grade, and
+`make signoff-compact`, the same for the compact derivative. CI also runs
+the ECO's, the grade's and the derivative's lock, design and bench checks. `make signoff SIGNOFF_FLAGS=--record` records
+the runs' figures in `runs/signoff.csv`. `make release` then runs the seven
 configurations again with the release bars, which compare the figures with
 that record.
 `make handoff` writes the views that chip integration receives into

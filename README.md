@@ -50,8 +50,9 @@ CD8); the slice's own five DRC draws had not reached them.
 Releases 1.0, 1.1 and 1.2 still build and stay as released: in the same
 clean build all 23 final views of the manifest (the 1.0 slice's DEF, GDS,
 netlist, LEF and Liberty, both 1.0 GHz tops' DEF, GDS and netlist, and the
-1.1 GHz grade's final views, whose hashes come from the recorded clean build
-of c3dc473) matched (`make released-views`). Their sign-off, release runs and
+1.1 GHz grade's final views, whose hashes come from a rebuild of commit
+42972e9 on this machine with the grade's flow inputs of the recorded
+c3dc473, as the manifest states) matched (`make released-views`). Their sign-off, release runs and
 hand-off are those of releases 1.1 (commit b863fe9) and 1.2 (commit c3dc473).
 
 | target | limit | compact derivative (d279975) | 1.0 GHz block, 1.1 top (b863fe9) | verdict |

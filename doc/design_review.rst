@@ -478,7 +478,7 @@ New checks of release 1.3 and the runs that cover them:
        comparison's selftest, ``handoff-sdc-selftest``, was not run again
        for this release)
    * - further DRC draws of both levels (CD8)
-     - ``make compact-drc-draws`` (``signoff run ... --only drc --seed N``),
+     - the commands of ``make compact-drc-draws`` (``signoff run ... --only drc --seed N``),
        four at the slice and one at the top, on the build of the second
        clean run (run record Release 1.3)
 

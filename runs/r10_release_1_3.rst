@@ -191,13 +191,15 @@ Further DRC draws
 Sign-off's DRC of an ASAP7 block checks a fifth of its 10 um windows, drawn
 at random. Beside the clean run's own draw we ran four more at the slice and
 one more at the top (``signoff run ... --only drc --seed N``, each with its
-own ``--out``, ``make compact-drc-draws``), on the build of the second clean
+own ``--out``), on the build of the second clean
 run. The DRC report names no window, so ``scripts/drc_windows.py`` takes
 each window's place from the extent of the clipped M5 and M6 shapes in the
 window GDS that the check writes.
 
-Each draw's DRC check and the count of ``scripts/drc_windows.py`` over the
-draws and the whole run's own draw:
+The draws were run by the commands that ``make compact-drc-draws`` holds
+(same seeds, jobs and folders), started by hand beside the clean run rather
+than through make, and the window count by ``scripts/drc_windows.py`` on
+their folders and the whole runs' own. Each draw's DRC check and the count:
 
 .. list-table::
    :header-rows: 1

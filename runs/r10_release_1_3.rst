@@ -189,7 +189,7 @@ Further DRC draws
 -----------------
 
 Sign-off's DRC of an ASAP7 block checks a fifth of its 10 um windows, drawn
-at random. Beside the clean run's own draw we ran four more at the slice and
+at random. Beside the clean run's own draw, four more ran at the slice and
 one more at the top (``signoff run ... --only drc --seed N``, each with its
 own ``--out``), on the build of the second clean
 run. The DRC report names no window, so ``scripts/drc_windows.py`` takes

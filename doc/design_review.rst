@@ -482,6 +482,81 @@ New checks of release 1.3 and the runs that cover them:
        four at the slice and one at the top, on the build of the second
        clean run (run record Release 1.3)
 
+Review of the framing-error clear ECO
+-------------------------------------
+
+The metal-only ECO of release 1.4 (specification, Framing-error clear ECO)
+was read against the interface and the RTL before the gate patch was routed:
+the interface's Registers and Requests that meet, the RTL patch over the 1.1
+copy, the gate patch of spare cells and the specification's section. The
+outcomes were worked on paper and in a directed simulation of the 1.0, 1.1
+and 1.4 RTL (a core reset with ``in_valid`` high, continuous framing errors
+across a clear, a ``STATUS`` write with bit 1 at 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+   * - FC1
+     - The way to tell releases apart read ``STATUS`` after a core reset,
+       before the first beat. With ``in_valid`` held high through the reset
+       the block wakes before any beat is transferred, and a read raised
+       after the reset returned 0x00000002 on 1.0, 1.1 and 1.4 alike.
+     - breaks the interface
+     - The interface now reads ``STATUS`` with a request raised during the
+       reset, which is carried out in the first cycle after it and returned
+       0x1 on 1.0 and 0x5 on 1.1 and 1.4 with ``in_valid`` high.
+   * - FC2
+     - Software that compares the whole ``ID`` word rejects 1.4, and
+       software that writes ``STATUS`` back with bit 1 set (the 1.0 bench
+       writes 0xFFFFFFFE) now clears the count. The interface called the
+       clear the only change of the function.
+     - breaks the interface for old software
+     - The interface lists both changes, names ``ID[31:8]`` as the block
+       and ``ID[7:0]`` as the function, and says that no release reads 0x02.
+   * - FC3
+     - An error is counted when its beat leaves the input register, two
+       cycles after the transfer, or later while the hand-over rule holds
+       the fill. A beat transferred before a clear was counted after it,
+       although software wrote the clear after the beat.
+     - ambiguous
+     - The interface gives the counting point, and the clear's row leaves the
+       order free for beats transferred before ``reg_ack`` rises.
+   * - FC4
+     - A read followed by a clear loses the errors counted between them: with
+       errors on every row, a count read after the clear held 69.
+     - ambiguous
+     - The interface says how software counts every error (clear at
+       ``IDLE``, or take differences and clear near saturation).
+   * - FC5
+     - "Bits 0 and 2 and bit 1 at 0 are ignored" left bits 31:3 unnamed.
+     - wording
+     - Only bit 1 acts, every other bit is ignored.
+   * - FC6
+     - "A core reset restarts the count" could be read as the error count.
+     - wording
+     - It restarts the stream position, and the count saturates until
+       cleared.
+   * - FC7
+     - The specification gave 19 ``AO32x1``, 4 ``INVx1``, a clear in six
+       gates and far gates 37 to 52 um from their flops; the patch has 20,
+       3, seven and 32 to 52 um.
+     - wording
+     - Corrected from the spare script's log.
+
+The review found the RTL patch right on every other case it worked: the
+clear at 0xFFFF, ``FRAME_ERROR`` equal to a non-zero count at all times, the
+status copies cleared well before ``reg_ack``, a clear caught by a core reset
+applied again in the first cycle after it, and the register reset never
+clearing. It found the gate patch equal to the RTL patch cone by cone, with
+the access states as synthesis kept them (``WAIT`` 01, ``DONE`` 11) and each
+reset copy where the RTL uses it, so the register-matched proofs cover it. It
+did not read the routed netlist, the timing or the bench patch.
+
 State at release
 ----------------
 

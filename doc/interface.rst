@@ -101,9 +101,13 @@ valid before the transfer.
   while the input is idle.
 - ``in_first`` is expected high exactly on beat 0 of tile row 0 of an ensemble.
   A beat whose flag differs from that is a framing error: it increments
-  ``FRAME_ERRORS`` and sets ``STATUS.FRAME_ERROR``, and is still processed at
-  the position the block counted. The block does not resynchronize on the
-  flag. A core reset restarts the count at beat 0 of tile row 0.
+  ``FRAME_ERRORS`` (saturating, until cleared) and sets
+  ``STATUS.FRAME_ERROR``, and is still processed at the position the block
+  counted. The error is counted when its beat leaves the input register for
+  the slices, two ``clk`` cycles after the transfer while the fill runs, and
+  later while the hand-over rule holds the fill. The block does not
+  resynchronize on the flag. A core reset restarts the stream position at
+  beat 0 of tile row 0.
 - ``out_first`` is high exactly on output beat 0 of tile row 0 of an ensemble.
 
 With a continuous input and ``out_ready`` held high, every output beat leaves
@@ -133,8 +137,9 @@ Registers
 ---------
 
 ``reg_addr`` is a word address. Addresses not listed read as 0 and ignore
-writes. Writes to read-only registers are ignored. Every register is in the
-core domain and is reset by ``rst_n``.
+writes. Writes to read-only registers and fields are ignored. Every register
+is in the core domain and is reset by ``rst_n``. The table gives release 1.4;
+the notes below it give what earlier releases differ in.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +152,9 @@ core domain and is reset by ``rst_n``.
    * - 0x00
      - ``ID``
      - RO
-     - 0x4D434601
-     - block identifier
+     - 0x4D434603
+     - [31:8] block identifier 0x4D4346 (``MCF`` in ASCII), [7:0] function
+       revision, 0x03 in release 1.4
    * - 0x01
      - ``CONTROL``
      - RW
@@ -157,12 +163,13 @@ core domain and is reset by ``rst_n``.
        0 reads back as written and counts as 256)
    * - 0x02
      - ``STATUS``
-     - RO
+     - RO, [1] W1C
      - 0x00000005
      - [0] ``IDLE`` (``dist_active`` low, which leaves no row partly received
        and no tick to issue, though beats may still wait in the output
-       buffer), [1] ``FRAME_ERROR`` (sticky), [2] ``DRAINED`` (``IDLE``, and
-       no beat is left inside the block, the output buffer included)
+       buffer), [1] ``FRAME_ERROR`` (sticky; a write with this bit at 1
+       clears it and ``FRAME_ERRORS``), [2] ``DRAINED`` (``IDLE``, and no beat
+       is left inside the block, the output buffer included)
    * - 0x03
      - ``ROWS_IN``
      - RO
@@ -177,7 +184,8 @@ core domain and is reset by ``rst_n``.
      - ``FRAME_ERRORS``
      - RO
      - 0
-     - [15:0] framing errors, saturating at 0xFFFF
+     - [15:0] framing errors, saturating at 0xFFFF, cleared with
+       ``STATUS.FRAME_ERROR``
    * - 0x06
      - ``DISP_SELECT``
      - RW
@@ -198,6 +206,52 @@ core reset drops the beats that still wait and sets ``DRAINED`` within a few
 cycles. The clock
 gating follows ``IDLE`` alone. Release 1.0 has no ``DRAINED`` bit, and its
 ``STATUS`` reads 0 in bit 2.
+
+A ``STATUS`` write with bit 1 at 1 clears ``FRAME_ERROR`` and
+``FRAME_ERRORS`` together, while the stream runs: no beat is dropped or held,
+and the configuration, the wake-up and the other counters stay as they are.
+Only bit 1 acts, and every other bit of the write is ignored. The clear acts
+in the ``clk`` cycle in which the core side carries out the write, before
+``reg_ack`` rises, on the values that the registers held before that cycle.
+A framing error counted in that same cycle is the first of the new count, so
+the two then read 1, and every later error counts as before. A read raised
+after ``reg_ack`` has risen and fallen returns the cleared values, plus the
+errors counted since. The errors of beats transferred after ``reg_ack``
+rises are always in the new count. For a beat transferred before, the order
+is free, since its error may be counted after the clear (see above).
+
+A read followed by a clear loses the errors counted between the two. To
+count every error, software clears once ``STATUS.IDLE`` reads 1, when no
+beat waits in the block, or takes the difference of successive reads and
+clears only before the count nears 0xFFFF.
+
+Release 1.4 changes the function in two places, against releases 1.0 to 1.3:
+
+- The clear. In releases 1.0 to 1.3 a ``STATUS`` write is ignored, and only
+  ``rst_n`` clears the two values. Software written for them that writes
+  ``STATUS`` back with bit 1 set now clears the count.
+- ``ID``. Releases 1.0 to 1.3 read 0x4D434601, and release 1.4 reads
+  0x4D434603. Software that compares the whole word rejects release 1.4:
+  ``ID[31:8]`` identifies the block, and ``ID[7:0]`` the function. The
+  revision counts the functions that the block has had: 0x01 is release 1.0,
+  0x02 would have been the function of releases 1.1 to 1.3, which kept
+  0x01 in ``ID``, and 0x03 is release 1.4. No release reads 0x02.
+
+Software tells the releases apart by ``ID`` and by a ``STATUS`` read raised
+while ``rst_n`` is asserted. That read is carried out in the first ``clk``
+cycle after the reset, before any beat can wake the block, so it returns the
+reset value of ``STATUS`` whatever ``in_valid`` does. A read raised after the
+reset can find the block awake already, since a high ``in_valid`` wakes it
+before any beat is transferred, and then reads 0 in bits 0 and 2 on every
+release.
+
+- ``ID`` reads 0x4D434603: release 1.4.
+- ``ID`` reads 0x4D434601 and that ``STATUS`` read returns 0x00000005
+  (``DRAINED`` at 1): releases 1.1 to 1.3, which share one function and
+  differ only in clock grade and die size, as the integration notes give
+  them. Any ``STATUS`` read with bit 2 at 1 rules out release 1.0.
+- ``ID`` reads 0x4D434601 and that read returns 0x00000001, since release 1.0
+  has no ``DRAINED``: release 1.0.
 
 Mode bits take effect at beat 0 of the next tile row. ``TILE_ROWS`` is compared
 at each tile row boundary: the row index returns to 0 when it reaches R.
@@ -290,6 +344,27 @@ outcomes, because the register port is asynchronous to ``clk``.
        ``CONTROL`` row above. If the new R is not above the index the next row
        would get, the next row is row 0 of a new ensemble and expects
        ``in_first``.
+   * - ``STATUS`` write that clears and a framing error counted in the same
+       ``clk`` cycle
+     - the clear acts on the values before that cycle and the error is the
+       first of the new count: ``FRAME_ERRORS`` reads 1 and
+       ``STATUS.FRAME_ERROR`` 1. An error counted in the cycle before is
+       cleared, one counted in the cycle after is kept. Software cannot place
+       the two cycles, so for the beats transferred before ``reg_ack`` rises
+       the order is free, and the errors of later beats are always kept
+   * - ``STATUS`` write that clears, under way when ``rst_n`` is asserted
+     - the rule for any write: the reset clears both values, and a clear that
+       the core side had already carried out is applied again in the first
+       cycle after the reset, where it finds them at 0. A clear raised during
+       the reset waits for its end and is carried out when it reaches the
+       core side, like any clear, so it also clears the errors of beats
+       taken after the reset and counted before that cycle
+   * - ``STATUS`` write that clears, under way when ``reg_rst_n`` is asserted
+     - the rule for any write: the access is abandoned and never
+       acknowledged. The values were cleared only if the core side had
+       already carried out the write, and a clear waiting to be applied
+       again after a core reset is dropped. The register reset alone never
+       clears them
    * - read of ``STATUS``, ``ROWS_IN``, ``ROWS_OUT`` or ``FRAME_ERRORS`` as it
        changes
      - the order is free, and the read returns the value before or after the

@@ -1053,3 +1053,84 @@ shift register inside the slices (layouts of bf247dd). The denser slice lost
 11 ps from the flow's figure to sign-off, where 1.0 lost 7 ps. The slice
 therefore repairs hold to 25 ps, and the top keeps its margins, since its own
 paths read +15 ps flat.
+
+Framing-error clear ECO
+-----------------------
+
+Release 1.4 adds the framing-error clear and the function revision in ``ID``
+(interface, Registers) to the compact die of release 1.3, whose base layers
+are frozen. The change is made in metal and vias alone, from the top's spare
+cells, on the routed 1.3 top. The slices, their abstract and views, the pins,
+the bump plan and the power grid are those of 1.3, and D = 7,114 cycles
+stays. As for release 1.1, ``rtl/`` and ``tb/`` stay as released: the
+patches in ``eco/mcf_eco2/`` apply over those of ``eco/mcf_eco1/``, and the
+patched copy is synthesized with the compact top's script and constraints.
+
+Gate change
+~~~~~~~~~~~
+
+The patch changes the next state of ``frame_error``, of the sixteen
+``frame_errors`` bits and of ``core_rdata[1]``. No tool derives a gate patch
+from spare kinds, so the patch is written by hand in ``eco/mcf_eco2/gates.txt``
+from the kit's gates, on the routed netlist's own nets:
+
+- the clear, ``write_strobe && hold_addr == 2 && hold_lower[1]``, from the
+  register outputs (access state, ``hold_write``, ``rewrite``, the register
+  block's reset copy and the held address and data), in seven gates;
+- each of the seventeen counter and flag inputs keeps its old cone and is
+  ANDed with the inverted clear in an ``AO32x1``. Bit 0 and the flag also
+  take the error of the same cycle (``bc_valid``, ``bc_error`` and the
+  distributor's reset copy), which one ``AND4x1`` gives;
+- bit 1 of the read data is ORed with the decode of an ``ID`` read (access
+  state ``WAIT``, a read, address 0) in four gates.
+
+That is 31 gates: 20 ``AO32x1``, 5 ``AND4x1``, 2 ``AND3x1``, 3 ``INVx1`` and
+one ``INVx2``, and no flop, so the clock tree keeps its sinks. The cone
+script of release 1.1 confirms the changed inputs: it flags these eighteen
+and three more (``awake``, ``ready_q`` and ``slice_state[1]``) whose cones
+read more registers after synthesis but agree on all of its patterns. The
+routed netlist's equivalence proofs cover those three. The spare script
+maps each gate onto the nearest free spare of its kind, measured from the
+mean place of the cells that it reads and drives. It stops unless the patch
+rewires exactly the inputs that the cone script flags, less those kept.
+
+The counter bits, the flag and the reset copies stand next to kit
+``r0c5``, the register block between ``r0c5`` and ``r0c6``. Kit ``r0c5``
+holds eight ``AO32x1``, so nine of the seventeen masking gates come from
+``r0c4`` and ``r0c6``, 32 to 52 um from their flops. Those paths keep
+80 ps of setup slack at SS, so no buffer from a kit was needed.
+
+Metal-only route
+~~~~~~~~~~~~~~~~
+
+The ECO stage rewires the spares in a copy of the routed 1.3 database. Each
+chosen spare leaves its tie on the inputs that the patch uses, its output
+gets a net, and the eighteen register inputs move to the new nets. The nets
+whose pins changed lose their wires and are routed again incrementally, first
+and with their guides held to M2 to M5 (``set_net_routing``), because every
+such net ran no higher than M5 before. The register block's reset copy and
+``hold_lower[1]`` already have inverters whose nets run on M6 and M7, so the
+patch takes their true values from two spare inverters instead. The
+detailed router keeps the flow's top layer, since below it it would route
+anew every net that has wire above. The fill and every cell stay.
+
+The frozen figures are goals of the sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``
+     - 0
+     - spares are rewired, no cell is placed or removed
+   * - ``nets_rerouted``
+     - 87 at most
+     - 77 nets whose pins change (31 gate outputs, 18 old register inputs,
+       20 nets that gain loads and 8 spare ties that lose them), and 10
+       neighbours that the detailed router moves out of the way in the ECO
+       stage's route, which repeats exactly with the thread count pinned
+   * - frozen ``layers``
+     - M6 to M9, V5 to V9, Pad
+     - the rewired nets are held to M2 to M5, and pin access uses M1

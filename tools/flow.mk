@@ -8,6 +8,8 @@ EQCHECK ?= eqcheck
 # among those stages' inputs.
 place_hook = $(MCF_ROOT)/tools/layout_settings.tcl
 route_hook = $(MCF_ROOT)/tools/route_settings.tcl
+# The metal-only ECO holds the nets that it routes again to its layers by a setting of laypnr's own.
+eco_route_hook = $(MCF_ROOT)/tools/eco_route_settings.tcl
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound, 30 ps, keeps
 # every register within the 30 ps of the mean that sign-off allows on port paths, and 60 ps of slew

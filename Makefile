@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 .PHONY: all model-test cases bench bench-slice function eco-bench eco-function grade-bench grade-bench-slice \
-        compact-bench compact-bench-slice \
+        compact-bench compact-bench-slice eco2-bench eco2-function \
         ci ci-slice-place ci-layout-check ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft \
         ci-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest clean
 
@@ -16,6 +16,7 @@ include flow/released.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include tools/dftsim.mk
+include tools/eco2_bench.mk
 
 # MODEL AND VECTORS
 model-test:
@@ -56,6 +57,14 @@ compact-bench-slice:
 
 compact-bench: eco-sources
 	$(SIGNOFF) run signoff/mcf_compact.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_compact
+
+# The metal-only ECO's bench runs on the copy with both ECOs' patches.
+eco2-bench: eco2-sources
+	$(SIGNOFF) run signoff/mcf_eco2.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_eco2
+
+eco2-function: eco2-sources
+	$(SIGNOFF) run signoff/mcf_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out build/signoff/function-mcf_eco2
 
 # CONTINUOUS INTEGRATION
 # The slice runs through placement, with its legality, macros and supplies checked, its netlist
@@ -122,7 +131,8 @@ ci-sources-selftest: top-floorplan
 	  build/selftest/sources/check.log && test $$(grep -c "^FAIL" build/selftest/sources/check.log) -eq 1 \
 	  && echo "feed-point comparison fails on the moved point, as it must"; fi
 
-ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest
+ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest \
+  eco2-bench-selftest
 
 clean:
 	rm -rf build/*

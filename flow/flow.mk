@@ -265,4 +265,5 @@ images: slice-final top-final
 	$(call picture,$(mcf_RESULTS)/6_final.def,mcf_routed.png,$(SLICE_VIEWS)/mcf_slice.lef,$(TOP_BUILD)/images.log,routed)
 
 include $(MCF_ROOT)/flow/eco.mk
+include $(MCF_ROOT)/flow/eco2.mk
 include $(MCF_ROOT)/flow/signoff.mk

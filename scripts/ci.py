@@ -17,6 +17,7 @@ STEPS = [
     ("function-mcf_1100", ["make", "grade-bench", "JOBS=12"]),
     ("function-mcf_slice_compact", ["make", "compact-bench-slice", "JOBS=12"]),
     ("function-mcf_compact", ["make", "compact-bench", "JOBS=12"]),
+    ("function-mcf_eco2", ["make", "eco2-bench", "JOBS=12"]),
     ("place-mcf_slice", ["make", "ci-slice-place"]),
     ("layout-check-mcf_slice", ["make", "ci-layout-check"]),
     ("equivalence-mcf_slice", ["make", "ci-slice-equiv"]),

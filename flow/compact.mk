@@ -43,3 +43,20 @@ compact-spare-images: compact-layouts
 	  $(SRAM_LEFS),$(COMPACT_BUILD)/mcf_slice/spare_image.log)
 	$(call spare_picture,$(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def,mcf_compact_spares.png,\
 	  $(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef,$(COMPACT_BUILD)/mcf/spare_image.log,$(COMPACT_SPINE_VIEW))
+
+# RELEASE 1.4
+# The metal-only ECO of the compact top: compact-top-eco2-gds and the stages before it.
+.PHONY: eco2-layouts
+eco2-layouts: compact-layouts eco2-sources
+	$(COMPACT_MAKE) top-eco2-gds
+
+# The spares that the ECO uses and their nets, on the routed ECO top: spares in the first highlight
+# colour, their output nets in the second and the rewired nets of the 1.3 layout in the third.
+.PHONY: eco2-image
+eco2-image: eco2-layouts
+	mkdir -p $(IMAGES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(COMPACT_BUILD)/mcf/results/asap7/mcf/eco2/6_final.def \
+	  EDITS=$(MCF_ROOT)/build/eco/mcf_eco2/spares/edits.tcl MACRO_LEFS="$(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef" \
+	  IMAGE=$(IMAGES)/mcf_eco2_spares.png openroad -gui -no_init $(MCF_ROOT)/flow/eco2_image.tcl \
+	  > $(COMPACT_BUILD)/mcf/eco2_image.log 2>&1; grep "^eco picture" $(COMPACT_BUILD)/mcf/eco2_image.log \
+	  || (tail -5 $(COMPACT_BUILD)/mcf/eco2_image.log; false)

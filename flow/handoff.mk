@@ -37,9 +37,9 @@ mcf_slice_HANDOFF_SIGNOFF := $(MCF_ROOT)/build/signoff/mcf_slice
 .PHONY: handoff handoff-check handoff-sdc-check handoff-sdc-selftest $(addprefix handoff-,$(HANDOFF_LEVELS)) \
         $(addprefix handoff-sdc-check-,$(HANDOFF_LEVELS))
 
-# The 1.1 GHz grade and the compact derivative are handed off as well (HANDOFF_GRADES, empty in their
-# own sub-makes).
-HANDOFF_GRADES ?= handoff-1100 handoff-compact
+# The 1.1 GHz grade, the compact derivative and its metal-only ECO are handed off as well
+# (HANDOFF_GRADES, empty in their own sub-makes).
+HANDOFF_GRADES ?= handoff-1100 handoff-compact handoff-eco2
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check handoff-sdc-check $(HANDOFF_GRADES)
 
@@ -196,3 +196,16 @@ HANDOFF_COMPACT = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(COMPACT_NA
 
 handoff-compact: compact-layouts
 	$(HANDOFF_COMPACT) handoff
+
+# RELEASE 1.4
+# The compact top after the metal-only ECO, with the released compact slice, into build/handoff-eco2,
+# with the same checks and the read-back's selftest on its own hand-off.
+HANDOFF_ECO2 = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(COMPACT_NAME) FLOW_BUILD=$(COMPACT_BUILD) \
+  HANDOFF_DIR=$(MCF_ROOT)/build/handoff-eco2 HANDOFF_LAYOUTS= HANDOFF_GRADES= \
+  mcf_HANDOFF_RESULTS=$(COMPACT_BUILD)/mcf/results/asap7/mcf/eco2 mcf_HANDOFF_CONFIG=signoff/mcf_eco2.toml \
+  mcf_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_eco2 mcf_slice_HANDOFF_CONFIG=signoff/mcf_slice_compact.toml \
+  mcf_slice_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_slice_compact
+.PHONY: handoff-eco2
+
+handoff-eco2: eco2-layouts
+	$(HANDOFF_ECO2) handoff handoff-sdc-selftest

@@ -16,6 +16,7 @@ released-views-selftest:
 	rm -rf $(RELEASED_SELFTEST) && mkdir -p $(RELEASED_SELFTEST)/$(RELEASED_SLICE)
 	ln -s $(abspath $(RELEASED_BUILD))/flow/mcf $(RELEASED_SELFTEST)/flow/mcf
 	ln -s $(abspath $(RELEASED_BUILD))/flow-1100 $(RELEASED_SELFTEST)/flow-1100
+	ln -s $(abspath $(RELEASED_BUILD))/flow-compact $(RELEASED_SELFTEST)/flow-compact
 	ln -s $(abspath $(RELEASED_BUILD))/flow/mcf_slice/abstract $(RELEASED_SELFTEST)/flow/mcf_slice/abstract
 	ln -s $(abspath $(RELEASED_BUILD))/$(RELEASED_SLICE)/6_final.def \
 	  $(abspath $(RELEASED_BUILD))/$(RELEASED_SLICE)/6_final.v $(RELEASED_SELFTEST)/$(RELEASED_SLICE)/

@@ -14,7 +14,8 @@ SIGNOFF_FLAGS ?=
 
 layouts: slice-gds slice-views top-gds eco-layouts
 
-SIGNOFF_STEPS = mcf_slice mcf mcf_eco1 own_checks own_checks_eco1 equivalence eco_dft released_views grade compact
+SIGNOFF_STEPS = mcf_slice mcf mcf_eco1 own_checks own_checks_eco1 equivalence eco_dft released_views grade compact \
+  eco2
 
 signoff: layouts eco-sources
 	mkdir -p $(SIGNOFF_OUT)
@@ -34,6 +35,7 @@ signoff: layouts eco-sources
 	  echo $$? > $(SIGNOFF_OUT)/status_released_views
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-1100; echo $$? > $(SIGNOFF_OUT)/status_grade
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-compact; echo $$? > $(SIGNOFF_OUT)/status_compact
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-eco2; echo $$? > $(SIGNOFF_OUT)/status_eco2
 	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(SIGNOFF_STEPS)) \
 	  | grep -qvx 0 && { echo "signoff: a level or an own check failed"; exit 1; } || echo "signoff: all passed"
 
@@ -43,7 +45,7 @@ signoff: layouts eco-sources
 # has a folder of its own, and the tops' runs read their slice's whole run of make signoff, so the
 # runs need no order. Run them one at a time: side by side their mutant proofs took more than the
 # machine's 48 GB, and the kernel stopped one of them.
-RELEASE_CONFIGS = mcf_slice mcf mcf_eco1 mcf_slice_1100 mcf_1100 mcf_slice_compact mcf_compact
+RELEASE_CONFIGS = mcf_slice mcf mcf_eco1 mcf_slice_1100 mcf_1100 mcf_slice_compact mcf_compact mcf_eco2
 .PHONY: $(addprefix release-,$(RELEASE_CONFIGS))
 
 release: $(addprefix release-,$(RELEASE_CONFIGS))
@@ -197,3 +199,93 @@ sram-pin-vias: layouts grade-layouts compact-layouts
 	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef > $(MCF_ROOT)/build/sram_pin_vias_$$build.txt \
 	    && echo "sram-pin-vias: $$build PASS" || { echo "sram-pin-vias: $$build FAIL"; status=1; }; \
 	done; exit $$status
+
+# RELEASE 1.4
+# The metal-only ECO of the compact top is signed off with the released compact slice, whose whole run
+# its levels check reads. Sign-off's gate simulation runs every bench run, the new register cases
+# included, on the routed top netlist with the slices as RTL. The own checks, the feed points, the
+# spares left, the routed netlist's proof, the scan and reset simulations, the paths through the new
+# nets, the wire comparison with the start and the released-views check follow. Every released level
+# is built first, so the released-views check covers all of them.
+ECO2_STEPS = mcf_slice_compact mcf_eco2 own_checks_eco2 sources_eco2 spares_eco2 equivalence_eco2 dft_eco2 \
+  paths_eco2 wires_eco2 released_views_eco2
+ECO2_OWN_CHECKS = own-checks TOP_CONFIG=mcf_eco2 BLOCK_CONFIG=mcf_slice_compact \
+  MEASURE=$(MCF_ROOT)/build/measure/mcf_eco2 BLOCK_CELLS=$(COMPACT_BUILD)/mcf_slice/synth/cells.rpt \
+  BLOCK_LEF=$(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef FLOORPLAN_OPTIONS="--target 0.62" \
+  FLAT_SDC_func=$(MCF_ROOT)/constraints/mcf_compact.func.sdc
+ECO2_TOP := $(COMPACT_BUILD)/mcf/results/asap7/mcf/eco2
+ECO2_DFT = $(MAKE) --no-print-directory -f $(MCF_ROOT)/tools/dftsim.mk DFT_BUILD=$(MCF_ROOT)/build/dftsim-eco2 \
+  DFT_FLOW=$(COMPACT_BUILD) TOP_LAYOUT=$(ECO2_TOP)/6_final.odb RTL_DIR=$(MCF_ROOT)/build/eco/mcf_eco2/src/rtl
+.PHONY: signoff-eco2 eco2-own-checks eco2-sources-check eco2-spares eco2-equivalence-routed eco2-dft eco2-wires eco2-paths
+
+signoff-eco2: layouts grade-layouts compact-layouts eco2-layouts
+	mkdir -p $(SIGNOFF_OUT)
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mcf_slice_compact; echo $$? > $(SIGNOFF_OUT)/status_mcf_slice_compact
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mcf_eco2; echo $$? > $(SIGNOFF_OUT)/status_mcf_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-sources-check; echo $$? > $(SIGNOFF_OUT)/status_sources_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-spares; echo $$? > $(SIGNOFF_OUT)/status_spares_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-equivalence-routed; \
+	  echo $$? > $(SIGNOFF_OUT)/status_equivalence_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-dft; echo $$? > $(SIGNOFF_OUT)/status_dft_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-paths; echo $$? > $(SIGNOFF_OUT)/status_paths_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) eco2-wires; echo $$? > $(SIGNOFF_OUT)/status_wires_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) released-views released-views-selftest; \
+	  echo $$? > $(SIGNOFF_OUT)/status_released_views_eco2
+	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(ECO2_STEPS)) \
+	  | grep -qvx 0 && { echo "signoff-eco2: a level or an own check failed"; exit 1; } \
+	  || echo "signoff-eco2: all passed"
+
+eco2-own-checks:
+	$(MAKE) --no-print-directory -C $(MCF_ROOT) $(ECO2_OWN_CHECKS)
+
+# The ECO keeps the compact top's floorplan and bump plan, so its pasted feed points must equal a
+# fresh run of the script on that floorplan too.
+eco2-sources-check: compact-top-sources
+	$(PYTHON) $(MCF_ROOT)/scripts/check_layout.py mcf --plan $(COMPACT_BUILD)/mcf/floorplan/floorplan.json \
+	  --sources $(COMPACT_BUILD)/mcf/place/power_sources.toml --config signoff/mcf_eco2.toml
+
+# The spares that the ECO used and those left in each kit, and the fix's rule judged again on what is
+# left. The rule was laid for one fix, so a kit that the ECO drew on can leave cells short of it: the
+# check then names them and ends with its verdict, which this step records and does not stop on.
+ECO2_SPARES = $(MCF_ROOT)/build/measure/mcf_eco2/spares
+eco2-spares: eco2-layouts
+	mkdir -p $(ECO2_SPARES)
+	$(PYTHON) $(MCF_ROOT)/scripts/check_spares.py --used --lef $(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef \
+	  $(ECO2_TOP)/6_final.def > $(ECO2_SPARES)/mcf.log 2>&1; status=$$?; \
+	  grep -v "^spares: [A-Z]*[a-z0-9]*_ASAP7" $(ECO2_SPARES)/mcf.log; \
+	  test $$status -le 1 && grep -q "^spares: \(PASS\|FAIL\)$$" $(ECO2_SPARES)/mcf.log
+
+eco2-equivalence-routed: eco2-sources
+	$(COMPACT_MAKE) top-eco2-equivalence-routed
+
+eco2-dft: eco2-layouts
+	$(ECO2_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl
+
+# The wires of the ECO against the start: nets rerouted, the neighbours that the router moved, the
+# layers changed and the DRC windows that hold a changed wire or via.
+eco2-wires: eco2-layouts
+	mkdir -p $(MCF_ROOT)/build/measure/mcf_eco2
+	$(PYTHON) $(MCF_ROOT)/scripts/eco_wires.py $(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def \
+	  $(ECO2_TOP)/6_final.def --predicted $(MCF_ROOT)/build/eco/mcf_eco2/spares/summary.json \
+	  --out $(MCF_ROOT)/build/measure/mcf_eco2/wires.json
+
+# The worst setup and hold path through each new net, at SS and FF, at the top's level (the slices as
+# their views) and flat, from the parasitics of the whole run.
+ECO2_RUN = $(MCF_ROOT)/build/signoff/mcf_eco2
+ECO2_SLICE_RUN = $(MCF_ROOT)/build/signoff/mcf_slice_compact
+ECO2_PATHS = $(MCF_ROOT)/build/measure/mcf_eco2/paths
+eco2_paths_session = ECO_LIBERTY="$(call flat_liberty,$(2)) $(if $(3),,$(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice_$(1).lib)" \
+  ECO_TOP_NETLIST=$(ECO2_RUN)/layout/final.v ECO_TOP_SPEF=$(ECO2_RUN)/parasitics/$(2).spef \
+  ECO_BLOCK_NETLIST=$(if $(3),$(ECO2_SLICE_RUN)/layout/final.v) ECO_BLOCK_SPEF=$(if $(3),$(ECO2_SLICE_RUN)/parasitics/$(2).spef) \
+  ECO_SDC=$(MCF_ROOT)/constraints/mcf_compact.func.sdc ECO_REPORT=$(ECO2_PATHS)/$(if $(3),flat,top)_$(1).rpt \
+  $(timer_run) $(MCF_ROOT)/scripts/eco_paths.tcl > $(ECO2_PATHS)/$(if $(3),flat,top)_$(1).log 2>&1 \
+  && grep "^eco paths" $(ECO2_PATHS)/$(if $(3),flat,top)_$(1).log | sed "s/^eco paths:/eco paths $(if $(3),flat,top) $(1):/"
+eco2-paths:
+	mkdir -p $(ECO2_PATHS)
+	$(call eco2_paths_session,ss,SS,)
+	$(call eco2_paths_session,ff,FF,)
+	$(call eco2_paths_session,ss,SS,flat)
+	$(call eco2_paths_session,ff,FF,flat)

@@ -166,21 +166,43 @@ def cell_area(layout, masters):
 
 # CHECK
 
-def check(def_path, lefs, reach_um):
+# A spare is used once its output drives a net.
+def used_spares(def_path):
+    count, body = section(pathlib.Path(def_path).read_text(errors="replace"), "NETS")
+    if not body:
+        raise Unparsed(f"{def_path}: no NETS section")
+    return {name.replace("\\", "") for name, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", body)
+            if pin in ("Y", "QN")}
+
+
+def check(def_path, lefs, reach_um, used=False):
     masters, sites = read_lefs(lefs)
     layout = read_def(def_path, masters, sites)
     units = layout["units"]
     design = layout["design"]
+    taken = used_spares(def_path) if used else set()
 
     spares, logic = [], []
     for comp in layout["components"]:
         master = masters[comp["master"]]
         if master["class"].startswith("BLOCK"):
             continue
-        if SPARE.match(comp["name"]):
+        if SPARE.match(comp["name"]) and comp["name"] not in taken:
             spares.append(comp)
         elif not comp["master"].startswith(PHYSICAL) and not master["class"].startswith(PHYSICAL_CLASSES):
             logic.append(comp)
+    if used:
+        kits = {}
+        for comp in layout["components"]:
+            match = SPARE.match(comp["name"])
+            if match and not comp["master"].startswith("TIE"):
+                counts = kits.setdefault(match.group(1), [0, 0])
+                counts[comp["name"] in taken] += 1
+        for kit, (left, spent) in sorted(kits.items()):
+            if spent:
+                print(f"used: kit {kit}: {spent} used, {left} left")
+        print(f"used: {len(taken)} spares in use as logic, {sum(left for left, _ in kits.values())} left "
+              f"in {len(kits)} kits; the rule below counts only those left")
     if not spares:
         print(f"spares: {design}: no spare cells in {def_path}")
         print("spares: FAIL")
@@ -256,6 +278,17 @@ def check(def_path, lefs, reach_um):
     passed = not short.any()
     if not passed:
         print(f"coverage: {int(short.sum()):,} logic cells short of the rule")
+        short_xy = logic_xy[short] / units
+        print(f"coverage: they lie within x {short_xy[:, 0].min():.1f} to {short_xy[:, 0].max():.1f} um, "
+              f"y {short_xy[:, 1].min():.1f} to {short_xy[:, 1].max():.1f} um")
+        centres = {}
+        for comp in usable:
+            centres.setdefault(SPARE.match(comp["name"]).group(1), []).append((comp["x"], comp["y"]))
+        names = sorted(centres)
+        middle = np.array([np.median(np.array(centres[name], dtype=float), axis=0) for name in names])
+        nearest = np.abs(logic_xy[short][:, None, :] - middle[None, :, :]).sum(axis=2).argmin(axis=1)
+        for index, count in zip(*np.unique(nearest, return_counts=True)):
+            print(f"coverage: {count:,} of them nearest kit {names[index]}")
     print(f"spares: {'PASS' if passed else 'FAIL'}")
 
     worst_xy = logic_xy[worst]
@@ -329,12 +362,14 @@ def main():
                         help="Manhattan distance between cell origins, in um")
     parser.add_argument("--selftest", action="store_true",
                         help="also show that the check fails on copies that lack spares")
+    parser.add_argument("--used", action="store_true",
+                        help="count spares whose output drives a net as logic, and judge the rule on the rest")
     args = parser.parse_args()
     try:
         args.lefs = default_lefs() + args.extra_lefs
         if args.selftest:
             return selftest(args)
-        return 0 if check(args.def_file, args.lefs, args.reach)["passed"] else 1
+        return 0 if check(args.def_file, args.lefs, args.reach, args.used)["passed"] else 1
     except Unparsed as error:
         print(f"spares: FAIL, not checked: {error}")
         return 2

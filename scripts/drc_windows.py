@@ -30,6 +30,8 @@ def main():
     parser = argparse.ArgumentParser(description="Windows that DRC runs of one layout checked, and how many are distinct.")
     parser.add_argument("runs", nargs="+", type=pathlib.Path, help="sign-off output folders of the DRC runs")
     parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--changed", type=pathlib.Path,
+                        help="the ECO's wire comparison: which of its changed windows each draw checked")
     args = parser.parse_args()
 
     draws = {}
@@ -47,7 +49,26 @@ def main():
     for name, draw in draws.items():
         print(f"drc windows: {name}: {draw['status']}, {len(draw['windows'])} windows")
     print(f"drc windows: {len(distinct)} distinct windows in {len(draws)} draws")
-    args.out.write_text(json.dumps({"draws": draws, "distinct": len(distinct)}, indent=1) + "\n")
+    result = {"draws": draws, "distinct": len(distinct)}
+
+    # A window's grid place is that of its centre, since the clipped shapes reach a little past it.
+    if args.changed:
+        wires = json.loads(args.changed.read_text())
+        pitch_x, pitch_y = wires["windows"]["pitch_um"]
+        checked = {}
+        for name, draw in draws.items():
+            for left, bottom, right, top in draw["windows"]:
+                place = (int((left + right) / 2 // pitch_x), int((bottom + top) / 2 // pitch_y))
+                checked.setdefault(place, []).append(name)
+        changed = [(window["column"], window["row"]) for window in wires["windows_changed"]]
+        result["changed"] = [{"column": column, "row": row, "checked_by": sorted(set(checked.get((column, row), [])))}
+                             for column, row in changed]
+        for entry in result["changed"]:
+            print(f"changed window {entry['column']},{entry['row']}: "
+                  f"{', '.join(entry['checked_by']) if entry['checked_by'] else 'not checked'}")
+        done = sum(1 for entry in result["changed"] if entry["checked_by"])
+        print(f"drc windows: {done} of the {len(changed)} changed windows checked")
+    args.out.write_text(json.dumps(result, indent=1) + "\n")
 
 
 if __name__ == "__main__":

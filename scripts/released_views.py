@@ -29,6 +29,16 @@ VIEWS += [
     f"{GRADE_ABSTRACT}/mcf_slice_tt.lib", f"{GRADE_ABSTRACT}/mcf_slice_ff.lib",
     f"{GRADE_TOP}/6_final.def", f"{GRADE_TOP}/6_final.gds", f"{GRADE_TOP}/6_final.v",
 ]
+# The compact derivative of release 1.3, the start of the metal-only ECO of release 1.4.
+COMPACT_SLICE = "flow-compact/mcf_slice/results/asap7/mcf_slice/base"
+COMPACT_ABSTRACT = "flow-compact/mcf_slice/abstract"
+COMPACT_TOP = "flow-compact/mcf/results/asap7/mcf/base"
+VIEWS += [
+    f"{COMPACT_SLICE}/6_final.def", f"{COMPACT_SLICE}/6_final.gds", f"{COMPACT_SLICE}/6_final.v",
+    f"{COMPACT_ABSTRACT}/mcf_slice.lef", f"{COMPACT_ABSTRACT}/mcf_slice_ss.lib",
+    f"{COMPACT_ABSTRACT}/mcf_slice_tt.lib", f"{COMPACT_ABSTRACT}/mcf_slice_ff.lib",
+    f"{COMPACT_TOP}/6_final.def", f"{COMPACT_TOP}/6_final.gds", f"{COMPACT_TOP}/6_final.v",
+]
 BYTES = "bytes"
 GDS = "gds records, dates zeroed"
 DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR

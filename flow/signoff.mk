@@ -213,7 +213,7 @@ ECO2_OWN_CHECKS = own-checks TOP_CONFIG=mcf_eco2 BLOCK_CONFIG=mcf_slice_compact 
   MEASURE=$(MCF_ROOT)/build/measure/mcf_eco2 BLOCK_CELLS=$(COMPACT_BUILD)/mcf_slice/synth/cells.rpt \
   BLOCK_LEF=$(COMPACT_BUILD)/mcf_slice/abstract/mcf_slice.lef FLOORPLAN_OPTIONS="--target 0.62" \
   FLAT_SDC_func=$(MCF_ROOT)/constraints/mcf_compact.func.sdc
-ECO2_TOP := $(COMPACT_BUILD)/mcf/results/asap7/mcf/eco2
+ECO2_TOP = $(COMPACT_BUILD)/mcf/results/asap7/mcf/eco2
 ECO2_DFT = $(MAKE) --no-print-directory -f $(MCF_ROOT)/tools/dftsim.mk DFT_BUILD=$(MCF_ROOT)/build/dftsim-eco2 \
   DFT_FLOW=$(COMPACT_BUILD) TOP_LAYOUT=$(ECO2_TOP)/6_final.odb RTL_DIR=$(MCF_ROOT)/build/eco/mcf_eco2/src/rtl
 .PHONY: signoff-eco2 eco2-own-checks eco2-sources-check eco2-spares eco2-equivalence-routed eco2-dft eco2-wires eco2-paths

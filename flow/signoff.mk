@@ -172,9 +172,10 @@ compact-dft: compact-layouts
 	$(COMPACT_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl
 
 # Further DRC draws of the derivative: sign-off's DRC checks a sample of windows, and each seed draws
-# another sample, each run in a folder of its own. The window count takes in the whole runs' own draws
+# another sample, each run in a folder of its own. Seeds 1 to 4 ran for release 1.3 and 5 to 24 for
+# release 1.4. The window count takes in the whole runs' own draws
 # where they exist (after make signoff-compact).
-COMPACT_DRC_SEEDS_mcf_slice_compact ?= 1 2 3 4
+COMPACT_DRC_SEEDS_mcf_slice_compact ?= $(shell seq 1 24)
 COMPACT_DRC_SEEDS_mcf_compact ?= 1
 COMPACT_DRC_JOBS ?= 4
 .PHONY: compact-drc-draws compact-drc-draws-mcf_slice_compact compact-drc-draws-mcf_compact
@@ -265,12 +266,15 @@ eco2-dft: eco2-layouts
 	$(ECO2_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl
 
 # The wires of the ECO against the start: nets rerouted, the neighbours that the router moved, the
-# layers changed and the DRC windows that hold a changed wire or via.
+# layers changed and the DRC windows that hold a changed wire or via, and which of those the whole
+# run's DRC draw checked.
 eco2-wires: eco2-layouts
 	mkdir -p $(MCF_ROOT)/build/measure/mcf_eco2
 	$(PYTHON) $(MCF_ROOT)/scripts/eco_wires.py $(COMPACT_BUILD)/mcf/results/asap7/mcf/base/6_final.def \
 	  $(ECO2_TOP)/6_final.def --predicted $(MCF_ROOT)/build/eco/mcf_eco2/spares/summary.json \
 	  --out $(MCF_ROOT)/build/measure/mcf_eco2/wires.json
+	test ! -f $(ECO2_RUN)/report.json || $(PYTHON) $(MCF_ROOT)/scripts/drc_windows.py $(ECO2_RUN) \
+	  --changed $(MCF_ROOT)/build/measure/mcf_eco2/wires.json --out $(MCF_ROOT)/build/measure/mcf_eco2/drc_windows.json
 
 # The worst setup and hold path through each new net, at SS and FF, at the top's level (the slices as
 # their views) and flat, from the parasitics of the whole run.

@@ -79,6 +79,26 @@ mcf_eco1,setup_slack_ns,0.129769
 mcf_eco1,synth_cells,12910
 mcf_eco1,timed_endpoints,22018
 mcf_eco1,wire_length_um,453151
+mcf_eco2,bench_cycles,32673
+mcf_eco2,bench_idle_from_ns,442.5
+mcf_eco2,bench_idle_to_ns,3442.5
+mcf_eco2,bench_in_samples_per_kcycle,4000
+mcf_eco2,bench_latency_cycles,7114
+mcf_eco2,bench_steady_from_ns,8545.5
+mcf_eco2,bench_steady_to_ns,24928.5
+mcf_eco2,cell_area_um2,3299.72
+mcf_eco2,core_area_um2,13618.9
+mcf_eco2,die_area_um2,199874
+mcf_eco2,excepted_endpoints,624
+mcf_eco2,exceptions,15
+mcf_eco2,hold_slack_ns,0.011299
+mcf_eco2,max_delays_ns,2.5
+mcf_eco2,period_ns,1
+mcf_eco2,power_mw,645.661
+mcf_eco2,setup_slack_ns,0.080979
+mcf_eco2,synth_cells,12913
+mcf_eco2,timed_endpoints,22018
+mcf_eco2,wire_length_um,411465
 mcf_slice,bench_cycles,32673
 mcf_slice,bench_idle_from_ns,442.5
 mcf_slice,bench_idle_to_ns,3442.5

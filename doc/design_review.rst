@@ -557,6 +557,37 @@ the access states as synthesis kept them (``WAIT`` 01, ``DONE`` 11) and each
 reset copy where the RTL uses it, so the register-matched proofs cover it. It
 did not read the routed netlist, the timing or the bench patch.
 
+New checks of release 1.4 and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - run
+   * - the bench's new register cases (FC1 to FC4 outcomes, new ``ID``)
+     - ``make eco2-bench``, and sign-off's ``bench`` and ``gatesim`` on the
+       RTL, the synthesized and the routed netlist in the clean
+       ``make signoff-eco2`` of de8186e (run record Release 1.4); seen to
+       fail on the 1.3 function and on three deliberate bugs
+       (``make eco2-bench-selftest``, in CI)
+   * - ``[frozen]`` base layers, ports, pins, pin order, outline, clock tree
+       and layers M6 to M9, V5 to V9 against the routed 1.3 top; goals of 0
+       cells added, removed or moved and 87 nets rerouted
+     - the whole run of ``mcf_eco2`` in that clean run, and its release run
+   * - the patch rewires exactly the inputs that the cone script flags
+     - the spare stage of every build of the ECO
+   * - spares used and left, the rule judged on what is left
+     - ``make eco2-spares`` in the clean run; the rule fails near three kits
+       and is reported, not waived
+   * - changed DRC windows checked
+     - ``scripts/drc_windows.py --changed`` on the clean run's draw: 23 of 23
+   * - released-views manifest with the 1.3 views (33 files)
+     - the clean run; seen to fail on one changed byte
+   * - hand-off read-back at SS and FF and its selftest
+     - ``make handoff-eco2`` on the clean build; the selftest fails on a
+       raised budget
+
 State at release
 ----------------
 

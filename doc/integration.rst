@@ -959,6 +959,61 @@ cells). They appear in the netlists and the GDS as cells named
 ``spare_*``; a chip netlist comparison must keep them, and a chip-level
 clean-up must not remove them as unloaded logic.
 
+Release 1.4
+-----------
+
+Release 1.4 is the compact die of release 1.3 with a metal-only change of the
+register interface (Faujasite-MCF specification, Framing-error clear ECO).
+Every cell of both levels, its place and the fill are those of 1.3, and only
+the top's metal and vias from M1 to M5 (V1 to V4) changed. The slices are the
+1.3 slices file for file. The chip floorplan, the bump plan and the power of
+release 1.3 take the 1.4 die unchanged. The figures below are read from the
+clean ``make signoff-eco2 SIGNOFF_FLAGS=--record`` of de8186e and its
+``make handoff-eco2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4 against release 1.3
+   * - outline, pins, pin order, ``mcf.lef`` and ``mcf_slice.lef``
+     - unchanged (the frozen check of the ECO's sign-off, and the abstracts
+       of ``build/handoff-eco2``)
+   * - bump plan and feed points
+     - unchanged, 720 points on ``VDD`` and 644 on ``VSS``
+   * - power on the workload and static drop
+     - 645.7 mW, drop 0.57% on ``VDD`` and 0.64% on ``VSS`` at the top, as
+       for 1.3
+   * - masks
+     - M1 to M5 and V1 to V4 of the top change; M6 to M9, V5 to V9 and every
+       base layer are those of 1.3
+   * - timing views and resolved SDCs
+     - written again from the ECO's database into ``build/handoff-eco2``;
+       the ECO's nets reach no port. The top's views agree with its layout
+       within 10.2 ps at SS and 5.6 ps at FF without the CRPR credit, and the
+       resolved SDCs read back within 0.1 ps of sign-off
+   * - spare cells
+     - 31 of the top's spares are logic now, in kits ``r0c4``, ``r0c5`` and
+       ``r0c6``; 450 are left in 13 kits, and 2,958 logic cells near those
+       three kits (x 195 to 318 um, y 154 to 176 um) no longer have a whole
+       fix within 40 um
+
+For software, two things change (interface, Registers):
+
+- ``ID`` reads 0x4D434603. ``ID[31:8]`` identifies the block and
+  ``ID[7:0]`` its function: 0x01 for releases 1.0 to 1.3, 0x03 for 1.4.
+  Software that compares the whole word against 0x4D434601 rejects 1.4.
+- A ``STATUS`` write with bit 1 at 1 clears ``FRAME_ERROR`` and
+  ``FRAME_ERRORS`` while the stream runs. Software written for 1.0 to 1.3
+  that writes ``STATUS`` back with that bit set now clears the count.
+
+Software tells the releases apart by ``ID`` and a ``STATUS`` read raised
+during a core reset: 0x4D434603 is release 1.4; 0x4D434601 with ``STATUS``
+0x00000005 is one of releases 1.1 to 1.3, which share one function and differ
+in clock grade and die size only; 0x4D434601 with ``STATUS`` 0x00000001 is
+release 1.0. The chip's own records must tell 1.1, 1.2 and 1.3 apart, since
+the block cannot.
+
 Open items
 ----------
 

@@ -113,4 +113,4 @@ do-top-eco2-gds:
 # The routed ECO netlist against the synthesized patched RTL, as the compact top is proved.
 .PHONY: top-eco2-equivalence-routed
 top-eco2-equivalence-routed: top-eco2-final
-	$(call equivalence,mcf,$(mcf_BLOCK_LIBS_SS),clk$(comma) reg_clk,"control_rule: off",6_final.odb,eqcheck-eco2,$(ECO2_VARIANT),$(ECO2_SYNTH))
+	$(call equivalence,mcf,$(mcf_BLOCK_LIBS_SS),clk$(comma) reg_clk,"control_rule: off",6_final.odb,equivalence-eco2,$(ECO2_VARIANT),$(ECO2_SYNTH))

@@ -504,3 +504,80 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0 judged markers
      - 20,957 placed
      - r10
+   * - metal-only ECO, route 1 (all layers)
+     - trial before ad1e8d0
+     - ``mcf``, ECO of the compact top
+     - detailed route
+     - +54.8 (flow's own)
+     - 0
+     - +11.3 (flow's own)
+     - 84 nets rerouted, wires changed on M1 to M7
+     - 0
+     - 20,957 placed, 0 added
+     - r11
+   * - metal-only ECO, route 2 (router's top layer M5)
+     - trial before ad1e8d0
+     - ``mcf``, ECO
+     - stopped in detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 3,330 nets routed anew
+     - 37,869
+     - 20,957 placed
+     - r11
+   * - metal-only ECO, route 4 (nets held to M2 to M5), taken
+     - de8186e
+     - ``mcf``, ECO
+     - GDS
+     - +51.7 (flow's own)
+     - 0
+     - +11.3 (flow's own)
+     - 87 nets rerouted, wires changed on M1 to M5 only
+     - 0
+     - 20,957 placed, 0 added
+     - r11
+   * - clean ``make signoff-eco2``, recorded
+     - de8186e
+     - ``mcf_slice_compact``
+     - sign-off
+     - +56.0
+     - 0
+     - +19.3
+     - as in r10
+     - 0
+     - 68,128 placed
+     - r11
+   * - clean ``make signoff-eco2``, recorded
+     - de8186e
+     - ``mcf_eco2``
+     - sign-off
+     - +81.0
+     - 0
+     - +11.3
+     - 87 nets rerouted
+     - 0
+     - 20,957 placed
+     - r11
+   * - release run
+     - de8186e build, record 48814ba
+     - ``mcf_eco2``
+     - sign-off, release bars
+     - +81.0
+     - 0
+     - +11.3
+     - as recorded
+     - 0
+     - 20,957 placed
+     - r11
+   * - further DRC draws, seeds 5 to 24
+     - d279975 build (slice equal to de8186e's)
+     - ``mcf_slice_compact``
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - as above
+     - 0 judged markers in each draw
+     - 68,128 placed
+     - r11

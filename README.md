@@ -14,6 +14,110 @@ level (`mcf`).
 
 ## Status
 
+Release 1.4 is the current release. Every release below still builds from this
+checkout and stays as released.
+
+## Release 1.4
+
+**Release 1.4: the compact die of release 1.3 with the framing-error clear
+and a function revision in `ID`, changed in metal and vias alone from the
+top's spare cells, signed off.** Its figures come from one
+`make signoff-eco2 SIGNOFF_FLAGS=--record` of a clean checkout of commit
+de8186e, which built every released level and the ECO from an empty
+`build/` and ran the whole sign-off of `mcf_slice_compact` (**SIGNOFF PASS**,
+28 passed) and `mcf_eco2` (**SIGNOFF PASS**, 29 passed, mutants and coverage
+on the locked bench with both bench patches), the six own checks, the
+feed-point and spare checks, the routed netlist's equivalence, the scan and
+reset simulations of the ECO netlist, the paths through the new nets, the
+wire comparison and the released-views check (run record Release 1.4 in
+`runs/`). The frozen check shows 0 cells added, removed or moved, the base
+layers, ports, pins, pin order, outline and clock tree unchanged, and no
+change on M6 to M9 and V5 to V9; 87 nets were rerouted (the goal, 77 whose
+pins change and 10 neighbours that the router moved). The release run on that
+build (record 48814ba) gave **SIGNOFF PASS** for `mcf_eco2` (30 passed), and
+`make handoff-eco2` passed its checks and its read-back selftest.
+
+![used spares and their nets](doc/images/mcf_eco2_spares.png)
+
+| item | release 1.4 (de8186e) | release 1.3 (d279975) |
+| --- | --- | --- |
+| function | `STATUS` write with bit 1 clears `FRAME_ERROR` and `FRAME_ERRORS`; `ID` 0x4D434603 | no clear; `ID` 0x4D434601 |
+| change | 31 spare gates rewired in kits `r0c4`, `r0c5`, `r0c6`; M1 to M5 and V1 to V4 | |
+| setup at SS, top; flat | +81.0 ps (through the ECO's `count13`); +56.0 ps | +94.4 ps; +56.0 ps |
+| hold at FF, top; flat | +11.3 ps; +11.3 ps | +11.3 ps; +11.3 ps |
+| worst new path | setup +80.0 ps at SS, hold +46.2 ps at FF | |
+| skew of clk, flat | 40.4 ps over 97,319 sinks | 40.2 ps |
+| power, drop | 645.7 mW, 0.64% top, 0.96% both levels | the same |
+| DRC of the changed metal | 23 of 23 changed windows checked, 0 markers | |
+| slice DRC windows checked | 187 of 240 (78%) in 25 draws | 132 in 5 draws |
+| spares left at the top | 450 gates and flops in 13 kits; rule unmet for 2,958 logic cells near the used kits | every logic cell in reach |
+
+Open for release 1.4: the slice's DRC draws reached 78% of its windows, not
+90%, because the draw rarely falls on windows over the SRAMs; the spare rule
+no longer holds near kits `r0c4` to `r0c6`; the router moved 10 neighbouring
+nets, one a clock leaf; no clear from a saturated count is simulated; no
+sign-off mutant fell in the ECO's lines (three deliberate bugs stand in).
+Releases 1.0 to 1.3 still build and stay as released: all 33 final views of
+the manifest, now with the ten of release 1.3, matched in the clean build.
+
+## Release 1.3
+
+Release 1.3 is a cheaper die for the same product: the 1.0 slice RTL and the
+1.1 top function (the patched copy of `eco/mcf_eco1/`) at 1.0 GHz, with no
+RTL change, in a smaller outline at 62% starting utilization, with spare
+cells at both levels (specification, Compact derivative). The locked bench,
+the model and D = 7,114 cycles stay.
+
+![routed compact slice](doc/images/mcf_slice_compact_routed.png)
+
+![spare cells in the compact slice](doc/images/mcf_slice_compact_spares.png)
+
+The pictures show the routed compact slice (M5 and above) and its 25 spare
+kits, drawn by `make compact-images` from the recorded build of d279975 (the
+files equal those committed before it); the top's pictures are
+`doc/images/mcf_compact_routed.png` and `doc/images/mcf_compact_spares.png`.
+
+| figure | compact | 1.0 | saved |
+| --- | --- | --- | --- |
+| slice die | 146.88 x 151.2 um, 22,208 um2 | 168.48 x 164.16 um, 27,658 um2 | 19.7% |
+| slice core | 21,812 um2 | 26,239 um2 | 16.9% |
+| top die | 604.8 x 330.48 um, 199,874 um2 (1.83:1) | 691.2 x 356.4 um, 246,344 um2 | 18.9% |
+| slice utilization, starting and final | 62.8%, 73.5% | 52.2%, 59.8% | |
+| slice wire length | 421,897 um | 454,736 um | 7.2% |
+
+The floorplan study placed and globally routed the frozen netlist in the new
+outline first. At 62% the placer filled the SRAM halos with logic, so the
+derivative's halos are hard through placement, cut into row pieces around
+the fixed cells; the core stands 0.54 um below the slice's pin edge, since
+the top found no access to the slice pins with the core on the die. Global
+routing then left 6 gcell edges one track over the adjusted capacity in the
+slice (1.0: 1) and 11 at the top (1.0: 25), all with free tracks. The slice
+repairs hold to 25 ps, set from the first routed derivative's flat session.
+The spare kits hold the register-port ECO's 30 gate kinds and 7 scan flops
+with the repairs' buffers; they go in after global placement, tied low and
+off the chains, on a grid chosen so that every row lies within 36 um of a
+kit. The run record Release 1.3 has each step, the before and after table
+and the DRC draws.
+
+`make compact-layouts` builds the derivative in `build/flow-compact` from its
+own `config.mk` files (`flow/mcf_slice_compact/`, `flow/mcf_compact/`) beside
+the released builds, and `make signoff-compact` signs it off; `make signoff`
+runs it after the released configurations and the grade. `make release` and
+`make handoff` cover it, its views in `build/handoff-compact`.
+`make compact-drc-draws` runs the further DRC draws. The integration notes
+(Compact derivative) say what changes for chip integration: a new abstract
+at both levels with the same pins on the same edges in the same order, a new
+bump plan and the derivative's power.
+
+Still open: the design review's known weaknesses, as for 1.2; the released levels'
+hand-off was not written again with the FF resolved SDCs (their picks agreed
+within 1 ps); no trial fix has been made with the spare cells; DRC was run on
+sampled windows only (55% of the slice's, 31% of the top's); the
+comparison's selftest of the hand-off read-back was not run again; a bump
+array coarser than 40 um needs the derivative's drop run again.
+
+### Sign-off of release 1.3
+
 **Release 1.3: the compact derivative of the 1.0 GHz block, 19.7% less slice
 area and 18.9% less block area, with spare cells for metal-only fixes, signed
 off at both levels.** Its figures come from one
@@ -87,62 +191,6 @@ comparisons, no trial fix with the spare cells) is listed in the release
 records. The known weaknesses of the design and the bench, among them the
 surviving mutants, are listed in the design review. None breaks a
 requirement.
-
-## Release 1.3
-
-Release 1.3 is a cheaper die for the same product: the 1.0 slice RTL and the
-1.1 top function (the patched copy of `eco/mcf_eco1/`) at 1.0 GHz, with no
-RTL change, in a smaller outline at 62% starting utilization, with spare
-cells at both levels (specification, Compact derivative). The locked bench,
-the model and D = 7,114 cycles stay.
-
-![routed compact slice](doc/images/mcf_slice_compact_routed.png)
-
-![spare cells in the compact slice](doc/images/mcf_slice_compact_spares.png)
-
-The pictures show the routed compact slice (M5 and above) and its 25 spare
-kits, drawn by `make compact-images` from the recorded build of d279975 (the
-files equal those committed before it); the top's pictures are
-`doc/images/mcf_compact_routed.png` and `doc/images/mcf_compact_spares.png`.
-
-| figure | compact | 1.0 | saved |
-| --- | --- | --- | --- |
-| slice die | 146.88 x 151.2 um, 22,208 um2 | 168.48 x 164.16 um, 27,658 um2 | 19.7% |
-| slice core | 21,812 um2 | 26,239 um2 | 16.9% |
-| top die | 604.8 x 330.48 um, 199,874 um2 (1.83:1) | 691.2 x 356.4 um, 246,344 um2 | 18.9% |
-| slice utilization, starting and final | 62.8%, 73.5% | 52.2%, 59.8% | |
-| slice wire length | 421,897 um | 454,736 um | 7.2% |
-
-The floorplan study placed and globally routed the frozen netlist in the new
-outline first. At 62% the placer filled the SRAM halos with logic, so the
-derivative's halos are hard through placement, cut into row pieces around
-the fixed cells; the core stands 0.54 um below the slice's pin edge, since
-the top found no access to the slice pins with the core on the die. Global
-routing then left 6 gcell edges one track over the adjusted capacity in the
-slice (1.0: 1) and 11 at the top (1.0: 25), all with free tracks. The slice
-repairs hold to 25 ps, set from the first routed derivative's flat session.
-The spare kits hold the register-port ECO's 30 gate kinds and 7 scan flops
-with the repairs' buffers; they go in after global placement, tied low and
-off the chains, on a grid chosen so that every row lies within 36 um of a
-kit. The run record Release 1.3 has each step, the before and after table
-and the DRC draws.
-
-`make compact-layouts` builds the derivative in `build/flow-compact` from its
-own `config.mk` files (`flow/mcf_slice_compact/`, `flow/mcf_compact/`) beside
-the released builds, and `make signoff-compact` signs it off; `make signoff`
-runs it after the released configurations and the grade. `make release` and
-`make handoff` cover it, its views in `build/handoff-compact`.
-`make compact-drc-draws` runs the further DRC draws. The integration notes
-(Compact derivative) say what changes for chip integration: a new abstract
-at both levels with the same pins on the same edges in the same order, a new
-bump plan and the derivative's power.
-
-Still open: the design review's known weaknesses, as for 1.2; the released levels'
-hand-off was not written again with the FF resolved SDCs (their picks agreed
-within 1 ps); no trial fix has been made with the spare cells; DRC was run on
-sampled windows only (55% of the slice's, 31% of the top's); the
-comparison's selftest of the hand-off read-back was not run again; a bump
-array coarser than 40 um needs the derivative's drop run again.
 
 ## Release 1.2
 
@@ -306,10 +354,11 @@ the tile-store read slack of each bank pair).
 | `doc/` | specification, interface, design review, own checks |
 | `model/` | Python reference model and the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the release 1.1 ECO's RTL and bench patches and its design file |
+| `eco/` | the ECOs' RTL and bench patches and design files: release 1.1 (`mcf_eco1`) and the metal-only gate patch of release 1.4 (`mcf_eco2`) |
 | `designs/` | design files of the slice, of the 1.1 GHz grade's levels and of the compact derivative's |
 | `tb/` | top-level testbench, SRAM and clock-gate simulation models, scan and reset benches |
 | `tests/cases/` | vectors written by the model (generated, with their generator) |
+| `tests/eco2_variants/` | deliberate bugs of the release 1.4 function that its bench selftest must catch |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan generator, layout hooks and flow configuration |
 | `tools/` | the tool layer: synthesis script, flow make include, tool versions (see `tools/README.rst`) |
@@ -331,9 +380,12 @@ and runs the sign-off command on the three released configurations, the
 project's own checks on both tops, the equivalence of the routed netlists,
 the ECO's scan and reset simulations and the released-views check, and then
 `make signoff-1100`, the same for the 1.1 GHz grade, and
-`make signoff-compact`, the same for the compact derivative. CI also runs
-the ECO's, the grade's and the derivative's lock, design and bench checks. `make signoff SIGNOFF_FLAGS=--record` records
-the runs' figures in `runs/signoff.csv`. `make release` then runs the seven
+`make signoff-compact`, the same for the compact derivative, and
+`make signoff-eco2`, the same for the metal-only ECO of release 1.4 (which
+builds every released level first, so that the released-views check covers
+them). CI also runs the ECOs', the grade's and the derivative's lock, design
+and bench checks and the release 1.4 bench's selftest. `make signoff SIGNOFF_FLAGS=--record` records
+the runs' figures in `runs/signoff.csv`. `make release` then runs the eight
 configurations again with the release bars, which compare the figures with
 that record.
 `make handoff` writes the views that chip integration receives into

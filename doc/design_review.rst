@@ -588,6 +588,65 @@ New checks of release 1.4 and the runs that cover them:
      - ``make handoff-eco2`` on the clean build; the selftest fails on a
        raised budget
 
+Review of the low-power derivative
+----------------------------------
+
+The SRAM clock gates of release 1.5 (specification, Low-power derivative)
+were read against the specification and the RTL before the RTL patch was
+committed: the new section with the tile store, slot table, clock gating,
+scan and reset sections, and the patch over the 1.4 copy. The cases were
+worked cycle by cycle and in directed simulations of the patched slice, tile
+store and ingest beside their 1.4 versions (random slot-table traffic against
+a reference memory, 5 seeds of 20,000 cycles, with resets and a four-state
+start; the displacement store's three users behind a random main gate,
+3 seeds of 50,000 cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+   * - LP1
+     - The specification said that after the core reset no SRAM gets an
+       edge until the stream resumes. A register read raised during the
+       reset, with ``dist_active`` low and no beat, is granted in the first
+       cycle after it and clocks the displacement store three cycles later,
+       so a check written from that sentence fails in ``core_reset``.
+     - wrong statement
+     - The specification names the register read as the other source of
+       edges, and says what the SRAM pins see while the main gate is closed
+       (clock low, inputs held, a standing request carried out at the first
+       edge after it opens).
+   * - LP2
+     - The SRAM gate is a kit ``ICGx4`` cell, and the simulation models held
+       only the ``ICGx2``, so a simulation from ``tb/models``, such as the
+       four-state reset check, stopped at elaboration.
+     - breaks a check
+     - A model of the ``ICGx4`` beside the ``ICGx2`` one, named in the
+       derivative's reset and scan simulations.
+   * - LP3
+     - A read that stands at a pair when the core reset's first edge arrives
+       is carried out at the SRAM, but ``read_done`` is cleared at that edge,
+       so the word never reaches the pair's data register, which 1.4 loaded
+       on every edge. Nothing reads the register after the reset.
+     - wording
+     - The specification says so.
+
+The review found the patch right on every other case it worked: the request
+in cycle k, the edge that ends k+1 and the word in the data register in k+3;
+fill, pass 1 and pass 2 on one pair in consecutive phases and both sides;
+two requests to one SRAM in consecutive cycles; every reader of ``p1_rdata``,
+``p2_rdata``, ``rs_disp_rdata`` and the register read, which take the data
+only in the cycle of their request's return; a register read while the main
+gate is closed or closing; the core reset in mid-traffic; a four-state start;
+scan shift and capture; and the enable and hold timing at the gates and SRAM
+pins of the first routed slice. It found no mismatch against 1.4 in either
+simulation, and a wrong gate enable gave 18,812 errors in the first. It did
+not run the top-level bench.
+
 State at release
 ----------------
 

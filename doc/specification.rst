@@ -1134,3 +1134,69 @@ The frozen figures are goals of the sign-off configuration:
    * - frozen ``layers``
      - M6 to M9, V5 to V9, Pad
      - the rewired nets are held to M2 to M5, and pin access uses M1
+
+Low-power derivative
+--------------------
+
+Release 1.5 is the next die of the family: the function of release 1.4
+(the framing-error clear, ``ID`` = 0x4D434603, D = 7,114 cycles, four samples
+per cycle), in the outline, pins, bump plan and supply points of the compact
+die, with a lower workload power. Both levels are built anew from a patched
+copy of the RTL. ``rtl/`` and ``tb/`` stay as released: the patches in
+``eco/mcf_lp/`` apply over those of both ECOs. The reason for an RTL change
+after the freeze is the 1.4 die's power report. On the bench's sustained
+workload it draws 645.7 mW, of which each slice draws 78.7 mW and 48.2 mW of
+that in its seventeen SRAMs. The SRAM's view charges 1.345 pJ on each clock
+transition whether ``ce_in`` is high or not, so every SRAM behind an open
+main gate costs 2.69 mW at 1 GHz, while the slot table lets the tile store
+make at most 22 accesses in eight cycles over its sixteen banks.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the sixteen banks and the displacement store has a clock gate of its
+own (``mcf_macro_clock_gate``, a kit ``ICGx4`` cell) in front of its clock
+pin, behind the slice's main gate. The enable is the registered request that
+stands at the SRAM's pins: ``ce_a[b]`` or ``ce_b[b]`` for the banks of pair b
+and ``store_ce`` for the displacement store. A request presented in cycle k
+is registered at the end of cycle k and stands at the SRAM in cycle k+1. The
+gate latches the enable while the clock is low in cycle k+1 and passes the
+edge that ends it, which is exactly the edge at which the ungated SRAM took
+the request. The enable is therefore a register output a whole cycle ahead
+of the edge that it passes, and the slot table's timing is unchanged: read
+data is in the pair's data register in cycle k+3.
+
+A gated SRAM gets no edge in a cycle without a request, so its read data
+holds, where the SRAM model leaves it unknown after an idle edge. The
+design relies on neither behaviour:
+
+- The pair's data register takes a word only in the cycle after a read
+  stood at the pair (``read_done[b]``, the registered ``ce_a[b] | ce_b[b]``
+  of a read, cleared by the core reset), so it holds the last word read
+  instead of following the SRAM outputs.
+- The displacement store's read data is taken only with ``rs_disp_ack`` by
+  the resampler and with ``request_data`` by the register read, two cycles
+  after the grant, as before.
+
+The gates' test pins take ``scan_en``, as the slice's root gates do. In
+``shift`` mode every SRAM is therefore clocked on every edge, as in 1.4.
+
+Under the core reset the main gate is open. A request that stands at an SRAM
+when the reset's first edge arrives is carried out at that edge, as in 1.4,
+and the reset clears the request registers there. A read cut off so is
+carried out at the SRAM, but its word is not taken into the pair's data
+register, which nothing reads after the reset. An SRAM then gets no further
+edge until a request reaches it again, from the stream or, for the
+displacement store, from a register read that waited for the reset to end.
+The SRAM contents are kept.
+
+The SRAM gates sit behind the main gate. While it is closed every SRAM clock
+pin is held low, and ``ce_in``, ``we_in``, the address and the write data
+keep their values. A request that stands when the gate closes is carried
+out at the first edge after it opens, as in 1.4.
+
+The gates are placed at the SRAM clock pins. As in the compact slice the
+SRAM clock pins stay off the tree while it is built. Here each gate's clock
+pin leaves it, and afterwards joins the net that feeds the leaf whose
+register stands nearest the SRAM, so each SRAM is clocked one gate delay
+after that leaf's input, where the 1.3 slice had a buffer of its own.

@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 
 .PHONY: all model-test cases bench bench-slice function eco-bench eco-function grade-bench grade-bench-slice \
-        compact-bench compact-bench-slice eco2-bench eco2-function \
+        compact-bench compact-bench-slice eco2-bench eco2-function lp-bench lp-bench-slice lp-function \
         ci ci-slice-place ci-layout-check ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft \
         ci-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest clean
 
@@ -12,6 +12,7 @@ all: ci
 include flow/flow.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/lp.mk
 include flow/released.mk
 include flow/handoff.mk
 include scripts/checks.mk
@@ -65,6 +66,17 @@ eco2-bench: eco2-sources
 eco2-function: eco2-sources
 	$(SIGNOFF) run signoff/mcf_eco2.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
 	  --out build/signoff/function-mcf_eco2
+
+# The low-power derivative's bench runs on the copy with both ECOs' patches and its own.
+lp-bench: lp-sources
+	$(SIGNOFF) run signoff/mcf_lp.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_lp
+
+lp-bench-slice: lp-sources
+	$(SIGNOFF) run signoff/mcf_slice_lp.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench-mcf_slice_lp
+
+lp-function: lp-sources
+	$(SIGNOFF) run signoff/mcf_lp.toml --only lock,design,bench,coverage,mutants -j $(JOBS) \
+	  --out build/signoff/function-mcf_lp
 
 # CONTINUOUS INTEGRATION
 # The slice runs through placement, with its legality, macros and supplies checked, its netlist

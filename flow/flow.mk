@@ -15,8 +15,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(MCF_ROOT)/flow/flow.mk GRADE=$(GRA
 
 include $(MCF_ROOT)/tools/flow.mk
 
-RTL_SOURCES ?= $(filter %_pkg.sv,$(sort $(wildcard $(MCF_ROOT)/rtl/*.sv))) \
-               $(filter-out %_pkg.sv,$(sort $(wildcard $(MCF_ROOT)/rtl/*.sv)))
+# The slice's RTL folder: rtl/ for every release up to 1.4, the patched copy for the low-power die.
+SLICE_RTL_DIR ?= $(MCF_ROOT)/rtl
+RTL_SOURCES ?= $(filter %_pkg.sv,$(sort $(wildcard $(SLICE_RTL_DIR)/*.sv))) \
+               $(filter-out %_pkg.sv,$(sort $(wildcard $(SLICE_RTL_DIR)/*.sv)))
 SLICE_RTL ?= $(filter-out %/mcf.sv,$(RTL_SOURCES))
 # The top's RTL folder: rtl/ for 1.0, the patched copy of the 1.1 function for the grade.
 TOP_RTL_DIR ?= $(MCF_ROOT)/rtl
@@ -149,6 +151,10 @@ floorplan_scripts_compact = $(MCF_ROOT)/flow/pdn_post_compact.tcl $(MCF_ROOT)/fl
 place_scripts_compact = $(MCF_ROOT)/flow/global_place_compact.tcl $(MCF_ROOT)/flow/halos_rows.tcl \
   $(MCF_ROOT)/flow/global_place_spares.tcl $(MCF_ROOT)/flow/spares.tcl
 tree_scripts_compact = $(MCF_ROOT)/flow/cts_compact.tcl $(MCF_ROOT)/flow/halos_soft.tcl
+# The low-power die keeps the compact hooks, and its tree hooks hang the macro clock gates on the tree.
+floorplan_scripts_lp = $(floorplan_scripts_compact)
+place_scripts_lp = $(place_scripts_compact)
+tree_scripts_lp = $(MCF_ROOT)/flow/cts_gates.tcl $(MCF_ROOT)/flow/cts_gates_repair.tcl $(MCF_ROOT)/flow/halos_soft.tcl
 # $(call grade_sdc,LEVEL) are a grade's own SDC files, which the stages read beside the 1.0 one.
 grade_sdc = $(if $(G),$(sort $(wildcard $(MCF_ROOT)/constraints/$(1)$(G).*sdc)))
 
@@ -174,6 +180,10 @@ do-slice-synth:
 SLICE_1P0_CELL_AREA := 7578.05
 slice_plan_1100 = --cell-area $(SLICE_1P0_CELL_AREA)
 slice_plan_compact = --cells $(SLICE_BUILD)/synth/cells.rpt --utilization 0.62 --strap-pitch 10.8 --hard-halos \
+  --margins 0 2.16 0 0.54
+# The low-power die is planned from the compact slice's cell area, so it keeps that outline and
+# those macro places whatever its gates and enables add.
+slice_plan_lp = --cell-area $(SLICE_1P0_CELL_AREA) --utilization 0.62 --strap-pitch 10.8 --hard-halos \
   --margins 0 2.16 0 0.54
 slice_plan_area = $(if $(G),$(slice_plan_$(GRADE)),--cells $(SLICE_BUILD)/synth/cells.rpt)
 

@@ -39,7 +39,7 @@ mcf_slice_HANDOFF_SIGNOFF := $(MCF_ROOT)/build/signoff/mcf_slice
 
 # The 1.1 GHz grade, the compact derivative and its metal-only ECO are handed off as well
 # (HANDOFF_GRADES, empty in their own sub-makes).
-HANDOFF_GRADES ?= handoff-1100 handoff-compact handoff-eco2
+HANDOFF_GRADES ?= handoff-1100 handoff-compact handoff-eco2 handoff-lp
 
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS)) handoff-check handoff-sdc-check $(HANDOFF_GRADES)
 
@@ -209,3 +209,17 @@ HANDOFF_ECO2 = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(COMPACT_NAME)
 
 handoff-eco2: eco2-layouts
 	$(HANDOFF_ECO2) handoff handoff-sdc-selftest
+
+# RELEASE 1.5
+# The low-power derivative's views, from its own build and sign-off runs, into build/handoff-lp, with
+# the same checks and the read-back's selftest on its own hand-off.
+HANDOFF_LP = $(MAKE) --no-print-directory -C $(MCF_ROOT) GRADE=$(LP_NAME) FLOW_BUILD=$(LP_BUILD) \
+  SLICE_RTL_DIR=$(LP_SOURCES)/rtl TOP_RTL_DIR=$(LP_SOURCES)/rtl \
+  HANDOFF_DIR=$(MCF_ROOT)/build/handoff-$(LP_NAME) HANDOFF_LAYOUTS= HANDOFF_GRADES= \
+  mcf_HANDOFF_RESULTS=$(LP_BUILD)/mcf/results/asap7/mcf/base mcf_HANDOFF_CONFIG=signoff/mcf_lp.toml \
+  mcf_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_lp mcf_slice_HANDOFF_CONFIG=signoff/mcf_slice_lp.toml \
+  mcf_slice_HANDOFF_SIGNOFF=$(MCF_ROOT)/build/signoff/mcf_slice_lp
+.PHONY: handoff-lp
+
+handoff-lp: lp-layouts
+	$(HANDOFF_LP) handoff handoff-sdc-selftest

@@ -41,8 +41,9 @@ if {[llength [get_cells -quiet $store.u_pair0_a.u_ram]]} {
   for {set pair 0} {$pair < 8} {incr pair} {
     set macros [get_cells "$store.u_pair${pair}_a.u_ram $store.u_pair${pair}_b.u_ram"]
     set data {}
+    # The low-power slice's data registers have an enable, which synthesis names $_DFFE_PP_.
     for {set bit [expr {64 * $pair}]} {$bit < 64 * ($pair + 1)} {incr bit} {
-      lappend data "$store.data\[$bit\]\$_DFF_P_"
+      lappend data "$store.data\[$bit\]\$_DFF*"
     }
     set requests [list "$store.ce_a\[$pair\]\$_DFF_P_" "$store.ce_b\[$pair\]\$_DFF_P_" "$store.write_en\[$pair\]\$_DFF_P_"]
     for {set bit [expr {7 * $pair}]} {$bit < 7 * ($pair + 1)} {incr bit} {

@@ -15,7 +15,7 @@ SIGNOFF_FLAGS ?=
 layouts: slice-gds slice-views top-gds eco-layouts
 
 SIGNOFF_STEPS = mcf_slice mcf mcf_eco1 own_checks own_checks_eco1 equivalence eco_dft released_views grade compact \
-  eco2
+  eco2 lp
 
 signoff: layouts eco-sources
 	mkdir -p $(SIGNOFF_OUT)
@@ -36,6 +36,7 @@ signoff: layouts eco-sources
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-1100; echo $$? > $(SIGNOFF_OUT)/status_grade
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-compact; echo $$? > $(SIGNOFF_OUT)/status_compact
 	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-eco2; echo $$? > $(SIGNOFF_OUT)/status_eco2
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) signoff-lp; echo $$? > $(SIGNOFF_OUT)/status_lp
 	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(SIGNOFF_STEPS)) \
 	  | grep -qvx 0 && { echo "signoff: a level or an own check failed"; exit 1; } || echo "signoff: all passed"
 
@@ -45,7 +46,8 @@ signoff: layouts eco-sources
 # has a folder of its own, and the tops' runs read their slice's whole run of make signoff, so the
 # runs need no order. Run them one at a time: side by side their mutant proofs took more than the
 # machine's 48 GB, and the kernel stopped one of them.
-RELEASE_CONFIGS = mcf_slice mcf mcf_eco1 mcf_slice_1100 mcf_1100 mcf_slice_compact mcf_compact mcf_eco2
+RELEASE_CONFIGS = mcf_slice mcf mcf_eco1 mcf_slice_1100 mcf_1100 mcf_slice_compact mcf_compact mcf_eco2 \
+  mcf_slice_lp mcf_lp
 .PHONY: $(addprefix release-,$(RELEASE_CONFIGS))
 
 release: $(addprefix release-,$(RELEASE_CONFIGS))
@@ -293,3 +295,80 @@ eco2-paths:
 	$(call eco2_paths_session,ff,FF,)
 	$(call eco2_paths_session,ss,SS,flat)
 	$(call eco2_paths_session,ff,FF,flat)
+
+# RELEASE 1.5
+# The low-power derivative's slice and top are signed off in that order, and then get the own checks,
+# the check of its pasted feed points, its spare cells, the routed netlists' proofs and the scan and
+# reset simulations. The compact layouts and the 1.4 ECO are built first: its [frozen] checks compare
+# with them, and the released-views check shows every released view unchanged beside it.
+LP_STEPS = mcf_slice_lp mcf_lp own_checks_lp sources_lp spares_lp equivalence_lp dft_lp released_views_lp
+LP_OWN_CHECKS = own-checks TOP_CONFIG=mcf_lp BLOCK_CONFIG=mcf_slice_lp \
+  MEASURE=$(MCF_ROOT)/build/measure/mcf_lp BLOCK_CELLS=$(LP_BUILD)/mcf_slice/synth/cells.rpt \
+  BLOCK_LEF=$(LP_BUILD)/mcf_slice/abstract/mcf_slice.lef FLOORPLAN_OPTIONS="--target 0.62" \
+  FLAT_SDC_func=$(MCF_ROOT)/constraints/mcf_lp.func.sdc
+LP_DFT_FILES = $(notdir $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MCF_ROOT)/designs/mcf_lp.json"))["files"]))'))
+LP_DFT = $(MAKE) --no-print-directory -f $(MCF_ROOT)/tools/dftsim.mk DFT_BUILD=$(MCF_ROOT)/build/dftsim-lp \
+  DFT_FLOW=$(LP_BUILD) RTL_DIR=$(LP_SOURCES)/rtl DFT_RTL_FILES="$(LP_DFT_FILES)" \
+  DFT_RTL_MODELS="$(MCF_ROOT)/tb/models/ICGx2_ASAP7_75t_L.sv $(MCF_ROOT)/tb/models/ICGx4_ASAP7_75t_L.sv \
+  $(MCF_ROOT)/tb/models/fakeram7_128x64.sv $(MCF_ROOT)/tb/models/fakeram7_256x32.sv"
+.PHONY: signoff-lp lp-own-checks lp-sources-check lp-spares lp-equivalence-routed lp-dft
+
+signoff-lp: compact-layouts eco2-layouts lp-layouts
+	mkdir -p $(SIGNOFF_OUT)
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mcf_slice_lp; echo $$? > $(SIGNOFF_OUT)/status_mcf_slice_lp
+	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mcf_lp; echo $$? > $(SIGNOFF_OUT)/status_mcf_lp
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) lp-own-checks; echo $$? > $(SIGNOFF_OUT)/status_own_checks_lp
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) lp-sources-check; echo $$? > $(SIGNOFF_OUT)/status_sources_lp
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) lp-spares; echo $$? > $(SIGNOFF_OUT)/status_spares_lp
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) lp-equivalence-routed; echo $$? > $(SIGNOFF_OUT)/status_equivalence_lp
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) lp-dft; echo $$? > $(SIGNOFF_OUT)/status_dft_lp
+	-$(MAKE) --no-print-directory -C $(MCF_ROOT) released-views released-views-selftest; \
+	  echo $$? > $(SIGNOFF_OUT)/status_released_views_lp
+	@cat $(addprefix $(SIGNOFF_OUT)/status_,$(LP_STEPS)) \
+	  | grep -qvx 0 && { echo "signoff-lp: a level or an own check failed"; exit 1; } \
+	  || echo "signoff-lp: all passed"
+
+lp-own-checks:
+	$(MAKE) --no-print-directory -C $(MCF_ROOT) $(LP_OWN_CHECKS)
+
+# The low-power top keeps the compact floorplan and bump plan, so its pasted feed points must equal a
+# fresh run of the script on its own floorplan.
+lp-sources-check: lp-top-sources
+	$(PYTHON) $(MCF_ROOT)/scripts/check_layout.py mcf --plan $(LP_BUILD)/mcf/floorplan/floorplan.json \
+	  --sources $(LP_BUILD)/mcf/place/power_sources.toml --config signoff/mcf_lp.toml
+
+# Spare cells on both routed levels, counted and held to the fix's rule, and the rule seen to fail on
+# copies without them.
+LP_SPARES = $(MCF_ROOT)/build/measure/mcf_lp/spares
+lp-spares: lp-layouts
+	mkdir -p $(LP_SPARES)
+	$(PYTHON) $(MCF_ROOT)/scripts/check_spares.py --selftest \
+	  $(LP_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def > $(LP_SPARES)/mcf_slice.log 2>&1; \
+	  status=$$?; grep -v "^spares: [A-Z]*[a-z0-9]*_ASAP7" $(LP_SPARES)/mcf_slice.log; test $$status -eq 0
+	$(PYTHON) $(MCF_ROOT)/scripts/check_spares.py --selftest --lef $(LP_BUILD)/mcf_slice/abstract/mcf_slice.lef \
+	  $(LP_BUILD)/mcf/results/asap7/mcf/base/6_final.def > $(LP_SPARES)/mcf.log 2>&1; \
+	  status=$$?; grep -v "^spares: [A-Z]*[a-z0-9]*_ASAP7" $(LP_SPARES)/mcf.log; test $$status -eq 0
+
+lp-equivalence-routed: lp-sources
+	$(LP_MAKE) slice-equivalence-routed top-equivalence-routed
+
+lp-dft: lp-layouts
+	$(LP_DFT) scan-shift-slice scan-shift-top reset-x-netlist reset-x-rtl
+
+# Four further DRC draws at each level of the derivative, each in a folder of its own, and the windows
+# that they and the whole runs' own draws cover.
+LP_DRC_SEEDS ?= 1 2 3 4
+LP_DRC_JOBS ?= 4
+.PHONY: lp-drc-draws lp-drc-draws-mcf_slice_lp lp-drc-draws-mcf_lp
+lp-drc-draws: lp-drc-draws-mcf_slice_lp lp-drc-draws-mcf_lp
+lp-drc-draws-mcf_slice_lp lp-drc-draws-mcf_lp: lp-drc-draws-%: lp-layouts
+	@status=0; for seed in $(LP_DRC_SEEDS); do \
+	  cd $(MCF_ROOT) && $(SIGNOFF) run signoff/$*.toml --only drc --seed $$seed -j $(LP_DRC_JOBS) \
+	    --out build/signoff/drc-$*-seed$$seed || status=1; \
+	done; \
+	runs="$(foreach seed,$(LP_DRC_SEEDS),$(MCF_ROOT)/build/signoff/drc-$*-seed$(seed))"; \
+	test -f $(MCF_ROOT)/build/signoff/$*/report.json && runs="$(MCF_ROOT)/build/signoff/$* $$runs"; \
+	$(PYTHON) $(MCF_ROOT)/scripts/drc_windows.py $$runs --out $(MCF_ROOT)/build/signoff/drc-$*-windows.json || status=1; \
+	exit $$status

@@ -1,0 +1,2 @@
+# The low-power derivative runs at 1.0 GHz on the compact constraints.
+source [file join [file dirname [info script]] mcf_compact.sdc]

@@ -39,6 +39,9 @@ VIEWS += [
     f"{COMPACT_ABSTRACT}/mcf_slice_tt.lib", f"{COMPACT_ABSTRACT}/mcf_slice_ff.lib",
     f"{COMPACT_TOP}/6_final.def", f"{COMPACT_TOP}/6_final.gds", f"{COMPACT_TOP}/6_final.v",
 ]
+# The metal-only ECO of release 1.4 on that compact top.
+ECO2_TOP = "flow-compact/mcf/results/asap7/mcf/eco2"
+VIEWS += [f"{ECO2_TOP}/6_final.def", f"{ECO2_TOP}/6_final.gds", f"{ECO2_TOP}/6_final.v"]
 BYTES = "bytes"
 GDS = "gds records, dates zeroed"
 DATED_RECORDS = (0x0102, 0x0502)  # BGNLIB, BGNSTR

@@ -70,20 +70,26 @@ do-top-eco2-spares:
 # by the stock report and GDS steps. Fill is not placed again, since no cell moves.
 # The ECO's wires stay on M1 to M5 and their vias, since the nets that it rewires run no higher.
 ECO2_TOP_LAYER := M5
+# Release 1.4 was routed with the clock nets free, and is built as released.
+ECO2_HOLD_CLOCKS := 0
 
+# $(call orfs_eco2,STAGE,TARGETS[,FOLDER]) runs the stock flow on the ECO's variant in the top's build
+# folder, or in FOLDER with its figures and reports there too.
 define orfs_eco2
-	cd $(TOP_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	cd $(or $(3),$(TOP_BUILD)) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(MCF_ROOT)/flow/mcf$(G)/config.mk WORK_HOME=. FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(NUM_CORES) \
 	  MCF_ROOT=$(MCF_ROOT) MCF_FLOORPLAN=$(TOP_BUILD)/floorplan MCF_NETLIST=$(TOP_BUILD)/synth/mcf.v \
 	  MCF_SLICE_VIEWS=$(SLICE_VIEWS) MCF_SLICE_GDS=$(slice_RESULTS)/6_final.gds \
-	  FIGURES_DIR=$(ECO2_BUILD)/figures FIGURES_STAGE=$(1) MCF_REPORTS=$(ECO2_BUILD)/final ECO_EDITS=$(ECO2_EDITS) \
-	  ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_ROUTE_TCL=$(eco_route_hook) \
+	  FIGURES_DIR=$(or $(3),$(ECO2_BUILD))/figures FIGURES_STAGE=$(1) MCF_REPORTS=$(or $(3),$(ECO2_BUILD))/final \
+	  ECO_EDITS=$(ECO2_EDITS) ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_HOLD_CLOCKS=$(ECO2_HOLD_CLOCKS) \
+	  ECO_ROUTE_TCL=$(eco_route_hook) \
 	  $(call orfs_tools,$(TOP_BUILD)/synth/mcf.v) \
 	  $(2)
 endef
 
 $(eval $(call stage,mcf,top,eco2-layout,eco2-spares,eco2-spares,$(MCF_ROOT)/flow/eco_metal.tcl $(eco_route_hook) \
-  $(mcf_RESULTS)/6_final.odb,,$(ECO2_RESULTS)/6_1_fill.odb,ECO_TOP_LAYER=$(ECO2_TOP_LAYER)))
+  $(MCF_ROOT)/flow/eco_clock_hold.tcl $(MCF_ROOT)/flow/eco_held_route.tcl $(mcf_RESULTS)/6_final.odb,,\
+  $(ECO2_RESULTS)/6_1_fill.odb,ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_HOLD_CLOCKS=$(ECO2_HOLD_CLOCKS)))
 
 do-top-eco2-layout:
 	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS) $(ECO2_BUILD)/figures
@@ -108,6 +114,40 @@ $(eval $(call stage,mcf,top,eco2-gds,eco2-final,eco2-final,$(mcf_BLOCK_GDS) $(MC
 do-top-eco2-gds:
 	$(call orfs_eco2,gds,do-gds)
 	$(PYTHON) $(MCF_ROOT)/scripts/check_gds_merge.py $(ECO2_RESULTS)/6_final.gds $(mcf_BLOCK_GDS)
+
+# CLOCK NETS HELD
+# The route of the 1.4 stage again, with the clock nets held, in a build folder of its own from a copy
+# of the routed start. The wire script stops if a clock net was rerouted, a wire changed on M6 to M9
+# or V5 to V9, or a cell was added, removed or moved. The thread count is pinned, so the route repeats.
+ECO2_HOLD_BUILD := $(MCF_ROOT)/build/eco-clock-hold
+ECO2_HOLD_RESULTS := $(ECO2_HOLD_BUILD)/results/asap7/mcf/$(ECO2_VARIANT)
+ECO2_HOLD_LOGS := $(ECO2_HOLD_BUILD)/logs/asap7/mcf/$(ECO2_VARIANT)
+ECO2_HOLD_INPUTS = $(mcf_RESULTS)/6_final.odb $(mcf_RESULTS)/6_final.sdc $(mcf_RESULTS)/6_final.def $(ECO2_EDITS) \
+  $(dir $(ECO2_EDITS))summary.json
+ECO2_FROZEN := M6 M7 M8 M9 V5 V6 V7 V8 V9 Pad
+
+.PHONY: eco2-clock-hold top-eco2-clock-hold
+eco2-clock-hold:
+	$(COMPACT_MAKE) top-eco2-clock-hold
+
+top-eco2-clock-hold: override NUM_CORES = 8
+top-eco2-clock-hold: ECO2_HOLD_CLOCKS = 1
+top-eco2-clock-hold:
+	@for file in $(ECO2_HOLD_INPUTS); do \
+	  test -f $$file || { echo "eco2-clock-hold: no $$file, make eco2-layouts builds it"; exit 1; }; \
+	done
+	rm -rf $(ECO2_HOLD_BUILD) && mkdir -p $(ECO2_HOLD_RESULTS) $(ECO2_HOLD_BUILD)/start
+	cp $(ECO2_HOLD_INPUTS) $(ECO2_HOLD_BUILD)/start/
+	cp $(mcf_RESULTS)/6_final.odb $(ECO2_HOLD_RESULTS)/5_eco_start.odb
+	cp $(mcf_RESULTS)/6_final.sdc $(ECO2_HOLD_RESULTS)/5_eco_start.sdc
+	$(call orfs_eco2,eco,run RUN_SCRIPT=$(MCF_ROOT)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=5_5_eco_metal,$(ECO2_HOLD_BUILD)) \
+	  > /dev/null || (tail -30 $(ECO2_HOLD_LOGS)/5_5_eco_metal.log; false)
+	grep "^eco: [0-9-]\|^eco: .*at ss" $(ECO2_HOLD_LOGS)/5_5_eco_metal.log
+	grep -q "^eco: 0 violations left by the router, 0 in" $(ECO2_HOLD_LOGS)/5_5_eco_metal.log \
+	  || { echo "eco2-clock-hold: the held route is not clean"; exit 1; }
+	$(PYTHON) $(MCF_ROOT)/scripts/eco_wires.py $(ECO2_HOLD_BUILD)/start/6_final.def $(ECO2_HOLD_RESULTS)/5_route.def \
+	  --predicted $(ECO2_HOLD_BUILD)/start/summary.json --out $(ECO2_HOLD_BUILD)/wires.json \
+	  --clocks-held --frozen $(ECO2_FROZEN)
 
 # EQUIVALENCE
 # The routed ECO netlist against the synthesized patched RTL, as the compact top is proved.

@@ -93,22 +93,32 @@ set touched 0
 set routed {}
 dict for {name pins} [net_pins] {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   puts "eco: route $name"
   lappend routed [$block findNet $name]
   incr touched
 }
 puts "eco: $touched nets to route again"
-set ::eco_routed $routed
-source $::env(ECO_ROUTE_TCL)
-global_route -end_incremental
-write_db $::env(RESULTS_DIR)/5_eco_grt.odb
-# The router keeps the flow's top layer, since below it it would route anew every net with wire above.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_metal_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# The router moves clock wires to make way even where they are FIXED or dont_touch. Unless
+# ECO_HOLD_CLOCKS is 0, the route therefore runs in a session of its own from the DEF, in which the
+# clock nets are special, and the wires that it changed are read back from its DEF.
+if {[info exists ::env(ECO_HOLD_CLOCKS)] && !$::env(ECO_HOLD_CLOCKS)} {
+  foreach net $routed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set ::eco_routed $routed
+  source $::env(ECO_ROUTE_TCL)
+  global_route -end_incremental
+  write_db $::env(RESULTS_DIR)/5_eco_grt.odb
+  # The router keeps the flow's top layer, since below it it would route anew every net with wire above.
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_metal_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+} else {
+  source $::env(MCF_ROOT)/flow/eco_clock_hold.tcl
+}
 if {[llength [$block getInsts]] != $start_cells} {
   eco_fail "the router changed the cell count"
 }

@@ -14,6 +14,9 @@ parser.add_argument("final", type=pathlib.Path, help="DEF after the ECO")
 parser.add_argument("--predicted", type=pathlib.Path, required=True, help="summary of the spare script")
 parser.add_argument("--window", type=float, default=10.0, help="the DRC check's largest window in um")
 parser.add_argument("--out", type=pathlib.Path, required=True)
+parser.add_argument("--clocks-held", action="store_true", help="stop if a clock net of the start was rerouted")
+parser.add_argument("--frozen", nargs="+", default=[], metavar="LAYER",
+                    help="layers that must not change, and no cell may be added, removed or moved either")
 args = parser.parse_args()
 
 
@@ -21,32 +24,44 @@ def fail(message):
     sys.exit(f"eco wires: {message}")
 
 
+# A cell is kept by its master and placement, a net by its lines after the first. Clock nets are
+# those of type CLOCK.
 def read_nets(path):
     if not path.is_file():
         fail(f"no file at {path}")
     nets = {}
+    clocks = set()
+    cells = {}
     units = None
     name = None
-    inside = False
+    section = None
     for line in path.read_text().splitlines():
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = int(line.split()[3])
         elif line.startswith("DIEAREA"):
             die.extend(int(value) for value in re.findall(r"-?\d+", line))
-        elif line.startswith("NETS "):
-            inside = True
+        elif line.startswith(("COMPONENTS ", "NETS ")):
+            section = line.split()[0]
         elif line.startswith("END NETS"):
             break
-        elif inside:
+        elif line.startswith("END "):
+            section = None
+        elif section == "COMPONENTS":
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", line)
+            if match:
+                cells[match.group(1).replace("\\", "")] = (match.group(2), match.group(3).split(";")[0].strip())
+        elif section == "NETS":
             match = re.match(r"\s*-\s+(\S+)", line)
             if match:
                 name = match.group(1).replace("\\", "")
                 nets[name] = []
             elif name is not None:
                 nets[name].append(line)
+            if name is not None and "+ USE CLOCK" in line:
+                clocks.add(name)
     if units is None or not nets:
         fail(f"no units or nets in {path}")
-    return units, nets
+    return units, nets, clocks, cells
 
 
 # A routing statement is a layer, an optional width, points and an optional via. A statement is
@@ -89,8 +104,8 @@ def points(statement, units):
 
 
 die = []
-units, start = read_nets(args.start)
-_, final = read_nets(args.final)
+units, start, clocks, start_cells = read_nets(args.start)
+_, final, _, final_cells = read_nets(args.final)
 predicted = set(json.loads(args.predicted.read_text())["nets"])
 missing = sorted(set(start) - set(final))
 if missing:
@@ -132,8 +147,19 @@ for name, lines in final.items():
 
 neighbours = sorted(set(rerouted) - predicted)
 unrouted = sorted(predicted - set(rerouted))
+clocks_rerouted = sorted(clocks & set(rerouted))
+kept = set(start_cells) & set(final_cells)
+cells_moved = sorted(name for name in kept if start_cells[name][1] != final_cells[name][1])
+cells_resized = sorted(name for name in kept if start_cells[name][0] != final_cells[name][0])
 report = {
     "nets_rerouted": len(rerouted),
+    "rerouted": sorted(rerouted),
+    "clock_nets": len(clocks),
+    "clock_nets_rerouted": clocks_rerouted,
+    "cells_added": len(set(final_cells) - set(start_cells)),
+    "cells_removed": len(set(start_cells) - set(final_cells)),
+    "cells_moved": len(cells_moved),
+    "cells_resized": len(cells_resized),
     "predicted": len(predicted),
     "neighbours_moved": neighbours,
     "predicted_not_changed": unrouted,
@@ -149,3 +175,22 @@ print(f"eco wires: {len(rerouted)} nets rerouted, {len(rerouted) - len(neighbour
       f"predicted and {len(neighbours)} neighbours: {' '.join(neighbours)}")
 print(f"eco wires: changed on {' '.join(f'{layer} ({count})' for layer, count in report['layers_changed'].items())}")
 print(f"eco wires: {len(windows)} of the {columns * rows} DRC windows ({columns} x {rows}) hold a changed wire or via")
+
+# CHECKS
+if args.clocks_held:
+    print(f"eco wires: rerouted {' '.join(sorted(rerouted))}")
+    if not clocks:
+        fail(f"no net of type CLOCK in {args.start}, so held clocks can't be judged")
+    if clocks_rerouted:
+        fail(f"{len(clocks_rerouted)} of the {len(clocks)} clock nets rerouted: {' '.join(clocks_rerouted)}")
+    print(f"eco wires: none of the {len(clocks)} clock nets rerouted")
+if args.frozen:
+    touched = sorted(set(args.frozen) & set(layers))
+    if touched:
+        fail(f"wires changed on the frozen layers {' '.join(touched)}")
+    if not start_cells:
+        fail(f"no cells in {args.start}, so the placement can't be judged")
+    if report["cells_added"] or report["cells_removed"] or cells_moved or cells_resized:
+        fail(f"{report['cells_added']} cells added, {report['cells_removed']} removed, {len(cells_moved)} moved "
+             f"and {len(cells_resized)} resized")
+    print(f"eco wires: {' '.join(args.frozen)} unchanged, no cell added, removed, moved or resized")

@@ -18,6 +18,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include tools/dftsim.mk
 include tools/eco2_bench.mk
+include tools/units.mk
 
 # MODEL AND VECTORS
 model-test:

@@ -35,6 +35,10 @@ export ROUTING_LAYER_ADJUSTMENT = 0.10
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
+# Slew is repaired to 80% of the limit. The first low-power top kept the placer's BUFx2 on scan_out[22],
+# 154 um from its pin, and read 0.351 ns at SS against 0.32 ns once routed; the port buffers are kept
+# from the tree on, so only placement can size them.
+export SLEW_MARGIN = 20
 # Spare cells go in after the scan chains, so no chain takes them.
 export POST_GLOBAL_PLACE_TCL = $(MCF_ROOT)/flow/global_place_spares.tcl
 export SCAN_CHAIN_MAP = clk:32 reg_clk:33

@@ -31,3 +31,17 @@ lp-top-%: lp-sources
 
 lp-layouts: lp-sources
 	$(LP_MAKE) slice-gds slice-views top-gds
+
+# PICTURES
+# The routed levels, and the slice with its SRAM clock gates and their gated nets in highlight.
+.PHONY: lp-images
+lp-images: lp-layouts
+	mkdir -p $(IMAGES)
+	$(call picture,$(LP_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def,mcf_slice_lp_routed.png,\
+	  $(SRAM_LEFS),$(LP_BUILD)/mcf_slice/images.log,routed)
+	$(call picture,$(LP_BUILD)/mcf/results/asap7/mcf/base/6_final.def,mcf_lp_routed.png,\
+	  $(LP_BUILD)/mcf_slice/abstract/mcf_slice.lef,$(LP_BUILD)/mcf/images.log,routed)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(LP_BUILD)/mcf_slice/results/asap7/mcf_slice/base/6_final.def \
+	  MACRO_LEFS="$(SRAM_LEFS)" IMAGE=$(IMAGES)/mcf_slice_lp_gates.png openroad -gui -no_init \
+	  $(MCF_ROOT)/flow/gates_image.tcl > $(LP_BUILD)/mcf_slice/gates_image.log 2>&1; \
+	  grep "^clock gates" $(LP_BUILD)/mcf_slice/gates_image.log || (tail -5 $(LP_BUILD)/mcf_slice/gates_image.log; false)

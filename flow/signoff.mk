@@ -299,8 +299,8 @@ eco2-paths:
 # RELEASE 1.5
 # The low-power derivative's slice and top are signed off in that order, and then get the own checks,
 # the check of its pasted feed points, its spare cells, the routed netlists' proofs and the scan and
-# reset simulations. The compact layouts and the 1.4 ECO are built first: its [frozen] checks compare
-# with them, and the released-views check shows every released view unchanged beside it.
+# reset simulations. Every released level is built first: the [frozen] checks compare with the compact
+# slice and the 1.4 top, and the released-views check shows every released view unchanged beside them.
 LP_STEPS = mcf_slice_lp mcf_lp own_checks_lp sources_lp spares_lp equivalence_lp dft_lp released_views_lp
 LP_OWN_CHECKS = own-checks TOP_CONFIG=mcf_lp BLOCK_CONFIG=mcf_slice_lp \
   MEASURE=$(MCF_ROOT)/build/measure/mcf_lp BLOCK_CELLS=$(LP_BUILD)/mcf_slice/synth/cells.rpt \
@@ -313,7 +313,7 @@ LP_DFT = $(MAKE) --no-print-directory -f $(MCF_ROOT)/tools/dftsim.mk DFT_BUILD=$
   $(MCF_ROOT)/tb/models/fakeram7_128x64.sv $(MCF_ROOT)/tb/models/fakeram7_256x32.sv"
 .PHONY: signoff-lp lp-own-checks lp-sources-check lp-spares lp-equivalence-routed lp-dft
 
-signoff-lp: compact-layouts eco2-layouts lp-layouts
+signoff-lp: layouts grade-layouts compact-layouts eco2-layouts lp-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	-cd $(MCF_ROOT) && $(SIGNOFF) run signoff/mcf_slice_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/mcf_slice_lp; echo $$? > $(SIGNOFF_OUT)/status_mcf_slice_lp

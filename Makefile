@@ -19,6 +19,7 @@ include scripts/checks.mk
 include tools/dftsim.mk
 include tools/eco2_bench.mk
 include tools/units.mk
+include tools/lp_bench.mk
 
 # MODEL AND VECTORS
 model-test:
@@ -145,7 +146,7 @@ ci-sources-selftest: top-floorplan
 	  && echo "feed-point comparison fails on the moved point, as it must"; fi
 
 ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest \
-  eco2-bench-selftest
+  eco2-bench-selftest lp-bench-selftest
 
 clean:
 	rm -rf build/*

@@ -20,6 +20,7 @@ STEPS = [
     ("function-mcf_eco2", ["make", "eco2-bench", "JOBS=12"]),
     ("function-mcf_slice_lp", ["make", "lp-bench-slice", "JOBS=12"]),
     ("function-mcf_lp", ["make", "lp-bench", "JOBS=12"]),
+    ("lp-checks-mcf_lp", ["make", "lp-bench-checks"]),
     ("unit-mcf_distributor", ["make", "units-bench-selftest"]),
     ("place-mcf_slice", ["make", "ci-slice-place"]),
     ("layout-check-mcf_slice", ["make", "ci-layout-check"]),

@@ -99,6 +99,26 @@ mcf_eco2,setup_slack_ns,0.080979
 mcf_eco2,synth_cells,12913
 mcf_eco2,timed_endpoints,22018
 mcf_eco2,wire_length_um,411465
+mcf_lp,bench_cycles,32673
+mcf_lp,bench_idle_from_ns,442.5
+mcf_lp,bench_idle_to_ns,3442.5
+mcf_lp,bench_in_samples_per_kcycle,4000
+mcf_lp,bench_latency_cycles,7114
+mcf_lp,bench_steady_from_ns,8545.5
+mcf_lp,bench_steady_to_ns,24928.5
+mcf_lp,cell_area_um2,3331.33
+mcf_lp,core_area_um2,13618.9
+mcf_lp,die_area_um2,199874
+mcf_lp,excepted_endpoints,624
+mcf_lp,exceptions,15
+mcf_lp,hold_slack_ns,0.010616
+mcf_lp,max_delays_ns,2.5
+mcf_lp,period_ns,1
+mcf_lp,power_mw,309.017
+mcf_lp,setup_slack_ns,0.08638
+mcf_lp,synth_cells,12899
+mcf_lp,timed_endpoints,22018
+mcf_lp,wire_length_um,410637
 mcf_slice,bench_cycles,32673
 mcf_slice,bench_idle_from_ns,442.5
 mcf_slice,bench_idle_to_ns,3442.5
@@ -156,3 +176,22 @@ mcf_slice_compact,setup_slack_ns,0.055996
 mcf_slice_compact,synth_cells,51869
 mcf_slice_compact,timed_endpoints,49146
 mcf_slice_compact,wire_length_um,421897
+mcf_slice_lp,bench_cycles,32673
+mcf_slice_lp,bench_idle_from_ns,442.5
+mcf_slice_lp,bench_idle_to_ns,3442.5
+mcf_slice_lp,bench_in_samples_per_kcycle,4000
+mcf_slice_lp,bench_latency_cycles,7114
+mcf_slice_lp,bench_steady_from_ns,8545.5
+mcf_slice_lp,bench_steady_to_ns,24928.5
+mcf_slice_lp,cell_area_um2,9946.71
+mcf_slice_lp,core_area_um2,21811.7
+mcf_slice_lp,die_area_um2,22208.3
+mcf_slice_lp,excepted_endpoints,0
+mcf_slice_lp,exceptions,2
+mcf_slice_lp,hold_slack_ns,0.018087
+mcf_slice_lp,period_ns,1
+mcf_slice_lp,power_mw,36.6169
+mcf_slice_lp,setup_slack_ns,0.066063
+mcf_slice_lp,synth_cells,53098
+mcf_slice_lp,timed_endpoints,49212
+mcf_slice_lp,wire_length_um,425326

@@ -647,6 +647,51 @@ pins of the first routed slice. It found no mismatch against 1.4 in either
 simulation, and a wrong gate enable gave 18,812 errors in the first. It did
 not run the top-level bench.
 
+New checks of release 1.5 and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - run
+   * - the locked bench with both bench patches, unchanged, on the
+       low-power RTL and netlists
+     - ``make lp-bench`` and ``make lp-bench-slice`` (in CI), and sign-off's
+       ``bench`` and ``gatesim`` in the whole runs of ``mcf_slice_lp`` and
+       ``mcf_lp`` in the clean ``make signoff-lp`` of 40997c4
+   * - each SRAM clock pin rises exactly once in every cycle whose request
+       stands at its pins, and never otherwise (LP1's case included)
+     - ``make lp-bench-checks`` (in CI): all twelve bench runs on the RTL,
+       347,064 edges for as many requests in the workload run. Sign-off's
+       bench takes no ``bind``, so the check runs on the simulator beside
+       it; on the synthesized and routed slice netlists it ran once, outside
+       the record, and passed
+   * - no pair's data register takes a word that was not read two cycles
+       before (LP3's case included)
+     - ``make lp-bench-checks``: 196,608 words compared in the workload run,
+       on the RTL only, since the netlists flatten the tile store
+   * - both checks fail on hand-made variants (a gate enabled a cycle late, a
+       displacement-store gate left open, the data register loading every
+       cycle)
+     - ``make lp-bench-selftest`` (in CI)
+   * - the ``ICGx4`` model in the four-state reset and scan simulations (LP2)
+     - ``make lp-dft`` in the clean run, at both levels and in the RTL
+   * - ``FRAME_ERRORS`` held at 65,535 under further errors and cleared while
+       errors arrive, carried over from release 1.4
+     - ``make units-bench-selftest`` (in CI), a unit bench of the
+       distributor that fails on a variant that wraps
+   * - power within the goals, frozen ports, pins, pin order and outline
+     - the whole runs of the clean run and their release runs
+   * - the spare rule of release 1.3 at both levels
+     - ``make lp-spares`` in the clean run: fails at the slice (80 cells
+       with too few spare flops in reach, run record Release 1.5), open; the
+       top passes on the same layout in the working build
+   * - a metal-only ECO leaves every clock net as it was
+     - ``make eco2-clock-hold``: the 1.4 route repeated with the clock nets
+       held, none of 149 rerouted; the wire check fails on the released 1.4
+       route
+
 State at release
 ----------------
 

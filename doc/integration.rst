@@ -1014,6 +1014,55 @@ in clock grade and die size only; 0x4D434601 with ``STATUS`` 0x00000001 is
 release 1.0. The chip's own records must tell 1.1, 1.2 and 1.3 apart, since
 the block cannot.
 
+Release 1.5
+-----------
+
+Release 1.5 is a low-power die of the family (Faujasite-MCF specification,
+Low-power derivative). Its function, ``ID`` (0x4D434603), latency, clocks,
+modes and budgets are those of release 1.4, and it drops into the 1.4 die's
+place: the same outline, ports, pin places and pin order at the top, the same
+slice outline, ports and pin places, and the same bump plan and supply
+points. Both levels are built anew, so every mask differs from 1.4. Inside
+each slice every SRAM is clocked only in the cycles in which it is accessed,
+behind a clock gate at its clock pin. The figures below are read from the
+clean ``make signoff-lp SIGNOFF_FLAGS=--record`` of 40997c4 and its
+``make handoff-lp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5 against release 1.4
+   * - outline, pins, pin order
+     - unchanged (the frozen checks of both levels' sign-off)
+   * - ``mcf.lef``, ``mcf_slice.lef``
+     - equal to release 1.4's, byte for byte (``build/handoff-lp``)
+   * - bump plan and feed points
+     - unchanged, 720 points on ``VDD`` and 644 on ``VSS``
+   * - power on the workload (typical corner)
+     - 309.0 mW (goal 400.0), each slice 36.6 mW (goal 48.0), of which 7.1 mW in its SRAMs; 1.4: 645.7 and 78.7 mW
+   * - power at idle (the bench's idle run)
+     - 27.4 mW for the die (the top's cells 8.3 mW and 2.38 mW a slice, 2.19 of it SRAM leakage); 1.4: 27.5 mW
+   * - static drop
+     - 0.25% in the slice and 0.51% at the top, 0.76% together (1.4: 0.96%)
+   * - timing views and resolved SDCs
+     - written from the low-power layouts into ``build/handoff-lp``; the
+       slice's clock latency in its views is 163.2 to 224.3 ps at SS and 100.3 to 137.9 ps at FF (1.4: 159.2 to 213.0 and 97.7 to 135.1 ps); the views agree with the layout within 11.2 ps at SS and 5.6 ps at FF without the CRPR credit, and the resolved SDCs read back within 0.5 ps of sign-off
+   * - spare cells
+     - the kits of release 1.3 at both levels; in the slice the spare flops
+       of several kits moved in the repair after the clock tree, and 80
+       cells on its north edge have two or three spare flops within 40 um
+       instead of seven (open)
+
+For the integrator the gated SRAM clocks change nothing at the block's
+ports. The supply current of a slice in a stream falls by about half, and the
+current steps that the SRAMs draw now follow their accesses instead of every
+edge: within a tile row the banks are accessed about one cycle in nine on
+the bench's workload. The idle power is the same as 1.4's, because an idle
+slice already stopped its SRAMs behind the main gate. Software needs no
+change and cannot tell 1.5 from 1.4: ``ID`` and every register read the
+same.
+
 Open items
 ----------
 

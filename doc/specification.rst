@@ -1151,6 +1151,14 @@ transition whether ``ce_in`` is high or not, so every SRAM behind an open
 main gate costs 2.69 mW at 1 GHz, while the slot table lets the tile store
 make at most 22 accesses in eight cycles over its sixteen banks.
 
+On the 1.4 power run's activity each bank is accessed in 10.9% of the cycles
+of the workload's steady window and the displacement store in 1.5%. SRAMs
+clocked only on their accesses are therefore expected to draw 7.2 mW in a
+slice instead of 48.2 mW, which brings the slice to about 37.7 mW against its
+goal of 48.0 mW and the die to about 318 mW against 400 mW. No other measure
+is needed for the goals. The registers, 16.2 mW a slice and most of them in
+the realign window and the correlator, would be the next.
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 

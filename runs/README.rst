@@ -581,3 +581,124 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0 judged markers in each draw
      - 68,128 placed
      - r11
+   * - first low-power build (flow figures)
+     - acb61e5
+     - ``mcf_slice_lp``
+     - GDS
+     - +62.1
+     - 0
+     - +21.9
+     - none
+     - 0
+     - 69,204 placed
+     - r12
+   * - first low-power build (flow figures)
+     - acb61e5
+     - ``mcf_lp``
+     - GDS, slew miss at sign-off
+     - +103.1
+     - 0
+     - +8.0
+     - none
+     - 0
+     - 21,609 placed
+     - r12
+   * - slew repaired to 80% at placement (flow figures)
+     - 7389840
+     - ``mcf_lp``
+     - GDS
+     - +84.4
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 21,680 placed
+     - r12
+   * - clean ``make signoff-lp``, recorded
+     - 40997c4
+     - ``mcf_slice_lp``
+     - sign-off
+     - +66.1
+     - 0
+     - +18.1
+     - none
+     - 0
+     - 69,204 placed
+     - r12
+   * - clean ``make signoff-lp``, recorded
+     - 40997c4
+     - ``mcf_lp``
+     - sign-off
+     - +86.4
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 21,680 placed
+     - r12
+   * - 1.4 route repeated with clock nets held
+     - d90ab56
+     - ``mcf_eco2`` (scratch)
+     - routed
+     - not timed
+     - not timed
+     - not timed
+     - 84 nets rerouted, no clock net
+     - 0
+     - 20,957 placed
+     - r12
+   * - release run
+     - 40997c4 build, record 41fc1b7
+     - ``mcf_slice_lp``
+     - sign-off, release bars
+     - +66.1
+     - 0
+     - +18.1
+     - none
+     - 0
+     - 69,204 placed
+     - r12
+   * - release run
+     - 40997c4 build, record 41fc1b7
+     - ``mcf_lp``
+     - sign-off, release bars
+     - +86.4
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 21,680 placed
+     - r12
+   * - further DRC draws, seeds 1 to 4
+     - 40997c4 layouts
+     - ``mcf_slice_lp``
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - as above
+     - 0 judged markers in each draw
+     - 69,204 placed
+     - r12
+   * - further DRC draws, seeds 1 and 2 (3 and 4 stopped unfinished)
+     - 40997c4 layouts
+     - ``mcf_lp``
+     - DRC only
+     - not timed
+     - not timed
+     - not timed
+     - as above
+     - 0 judged markers in each draw
+     - 21,680 placed
+     - r12
+   * - trial: spare cells locked before the repair after the tree (flow figures)
+     - uncommitted, over 40997c4
+     - ``mcf_slice_lp``
+     - GDS
+     - +94.7
+     - 0
+     - +20.8
+     - none
+     - 0
+     - 69,501 placed
+     - r12

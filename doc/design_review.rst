@@ -195,10 +195,10 @@ release 1.1 by the register-port ECO, and the rest stay open.
    * - ``DRAINED``'s bound of 8 cycles after the last beat is checked only
        loosely, because a ``STATUS`` read samples about 20 ns after it is
        raised.
-     - A ``DRAINED`` that rose up to about 30 cycles late would pass. The
-       interface gives no time at which a read samples ``STATUS``, so a bench
-       that sees only the ports can raise the read no later than 8 cycles
-       after the last beat, and not make it sample there.
+     - A ``DRAINED`` that rose up to about 30 cycles late would pass. A read
+       samples ``STATUS`` 13 to 24 ns after it is raised (interface, Register
+       port), so a bench that sees only the ports cannot make it sample
+       exactly 8 cycles after the last beat.
      - ``drain``
    * - No mutant of the 1.1 function run fell in the ECO's RTL lines.
      - The new checks have not been judged by sign-off's mutants.
@@ -217,8 +217,8 @@ release 1.1 by the register-port ECO, and the rest stay open.
    * - A ``reg_rst_n`` pulse shorter than one ``reg_clk`` cycle (ER5).
      - The core side might carry out an access that the register reset
        abandoned.
-     - Not simulated. The reset must be held for at least two ``reg_clk``
-       edges, as the integration notes ask.
+     - Not simulated. The reset must be held over at least two rising
+       ``reg_clk`` edges, as the integration notes require.
    * - Mutants that survive the bench (top 4, 22, 23, 90, 102 and 109, slice
        12, 13 and 26).
      - Each changes state that no port sequence was found to reach.

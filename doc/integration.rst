@@ -307,10 +307,13 @@ does not time it for hold. ``rst_n`` also lowers ``in_ready`` and
 ``out_valid`` at once, through the synchronizer's clear and an AND gate behind
 their registers, under a 1.5 ns bound from the pin (Design review, DR8).
 
-Both clocks should run while a reset is asserted. The reset check holds
-``rst_n`` for five ``clk`` cycles and ``reg_rst_n`` for two ``reg_clk`` cycles,
-the depth of each reset pipeline (Scan shift and reset checks, Reset), and we
-recommend that the chip hold each reset at least that long.
+``rst_n`` must be low over at least one rising edge of ``clk``, and
+``reg_rst_n`` over at least two rising edges of ``reg_clk``, with both clocks
+running. Such a pulse is a full reset, and a shorter one is not allowed. The
+reset check holds ``rst_n`` for five ``clk`` cycles and ``reg_rst_n`` for two
+``reg_clk`` cycles, the depth of each reset pipeline (Scan shift and reset
+checks, Reset), and we recommend that the chip hold each reset at least that
+long.
 
 Port budgets
 ------------
@@ -1008,8 +1011,10 @@ For software, two things change (interface, Registers):
   that writes ``STATUS`` back with that bit set now clears the count.
 
 Software tells the releases apart by ``ID`` and a ``STATUS`` read raised
-during a core reset: 0x4D434603 is release 1.4; 0x4D434601 with ``STATUS``
-0x00000005 is one of releases 1.1 to 1.3, which share one function and differ
+during a core reset, at least three ``reg_clk`` cycles before it is
+released: 0x4D434603 is release 1.4 or the low-power die of release 1.5 or
+1.6; 0x4D434601 with ``STATUS`` 0x00000005 is one of releases 1.1 to 1.3,
+which share one function and differ
 in clock grade and die size only; 0x4D434601 with ``STATUS`` 0x00000001 is
 release 1.0. The chip's own records must tell 1.1, 1.2 and 1.3 apart, since
 the block cannot.

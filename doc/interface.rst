@@ -90,9 +90,11 @@ and its flag stable while valid is high and ready is low, and may not withdraw
 valid before the transfer.
 
 - ``in_ready`` is low during the core reset, while the block is idle
-  (``STATUS.IDLE``), and during the eight-cycle wake-up that follows the first
-  ``in_valid`` of an idle period. The source must therefore raise ``in_valid``
-  without waiting for ``in_ready``.
+  (``STATUS.IDLE``), and during the wake-up that follows the first
+  ``in_valid`` of an idle period: the first beat is transferred at the ninth
+  rising edge of ``clk`` after the one that first samples ``in_valid`` high.
+  The source must therefore raise ``in_valid`` without waiting for
+  ``in_ready``.
 - When the hand-over rule holds the fill (the output is stalled), the input
   takes one more beat behind the held one and then lowers ``in_ready`` until
   the fill resumes.
@@ -103,9 +105,9 @@ valid before the transfer.
   A beat whose flag differs from that is a framing error: it increments
   ``FRAME_ERRORS`` (saturating, until cleared) and sets
   ``STATUS.FRAME_ERROR``, and is still processed at the position the block
-  counted. The error is counted when its beat leaves the input register for
-  the slices, two ``clk`` cycles after the transfer while the fill runs, and
-  later while the hand-over rule holds the fill. The block does not
+  counted. The error is counted in the cycle after its beat leaves the input
+  register for the slices, two ``clk`` cycles after the transfer while the
+  fill runs, and later while the hand-over rule holds the fill. The block does not
   resynchronize on the flag. A core reset restarts the stream position at
   beat 0 of tile row 0.
 - ``out_first`` is high exactly on output beat 0 of tile row 0 of an ensemble.
@@ -127,19 +129,32 @@ The port runs on ``reg_clk`` with a four-phase handshake:
 3. The master lowers ``reg_req``. The block then lowers ``reg_ack``, and the
    next request may be raised once ``reg_ack`` is low.
 
-An access takes a few ``reg_clk`` cycles for the crossings plus, for a
-displacement read, the slice round trip. From the second ``reg_clk`` edge of
-``reg_rst_n`` on, the port is idle and ``reg_ack`` is low. Across a core reset
-every request is acknowledged exactly once, but not always after the reset.
-The outcomes are listed under Requests that meet.
+Outside resets, ``reg_ack`` rises at the fifth rising edge of ``reg_clk``
+counted from the first that samples ``reg_req`` high, more than four and at
+most five ``reg_clk`` cycles after ``reg_req`` rises. A ``DISP_DATA`` read,
+which makes the round trip to the slice, is acknowledged at the sixth or
+seventh edge, at most seven cycles after ``reg_req``. ``reg_ack`` falls at the
+second rising edge of ``reg_clk`` after ``reg_req`` falls.
+
+A read samples its register when the request reaches the core side, one to
+three ``reg_clk`` cycles after ``reg_req`` rises (13 to 24 ns at a 10 ns
+``reg_clk``). It returns the status bits and counters as they stood one
+``clk`` cycle before.
+
+From the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls, the port
+is idle and ``reg_ack`` is low. After the release, a request is first sampled
+at the fourth rising edge of ``reg_clk``. Across a core reset every request is
+acknowledged exactly once, but not always after the reset. The outcomes are
+listed under Requests that meet.
 
 Registers
 ---------
 
 ``reg_addr`` is a word address. Addresses not listed read as 0 and ignore
-writes. Writes to read-only registers and fields are ignored. Every register
-is in the core domain and is reset by ``rst_n``. The table gives release 1.4;
-the notes below it give what earlier releases differ in.
+writes. Writes to read-only registers and fields are ignored. Bits that no
+field names read as 0 and ignore writes. Every register is in the core domain
+and is reset by ``rst_n``. The table gives releases 1.4 to 1.6, which share
+one register map. The notes below it give what earlier releases differ in.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +189,8 @@ the notes below it give what earlier releases differ in.
      - ``ROWS_IN``
      - RO
      - 0
-     - [15:0] tile rows received completely, wrapping
+     - [15:0] tile rows received, each counted in the cycle after its last
+       beat leaves the input register, as a framing error is; wrapping
    * - 0x04
      - ``ROWS_OUT``
      - RO
@@ -238,14 +254,16 @@ Release 1.4 changes the function in two places, against releases 1.0 to 1.3:
   0x01 in ``ID``, and 0x03 is release 1.4. No release reads 0x02.
 
 Software tells the releases apart by ``ID`` and by a ``STATUS`` read raised
-while ``rst_n`` is asserted. That read is carried out in the first ``clk``
-cycle after the reset, before any beat can wake the block, so it returns the
-reset value of ``STATUS`` whatever ``in_valid`` does. A read raised after the
-reset can find the block awake already, since a high ``in_valid`` wakes it
-before any beat is transferred, and then reads 0 in bits 0 and 2 on every
-release.
+while ``rst_n`` is asserted, at least three ``reg_clk`` cycles before it is
+released. The request then reaches the core side during the reset, and the
+read is carried out in the first ``clk`` cycle after it, before any beat can
+wake the block, so it returns the reset value of ``STATUS`` whatever
+``in_valid`` does. A read raised later can find the block awake already, since
+a high ``in_valid`` wakes it before any beat is transferred, and then reads 0
+in bits 0 and 2 on every release.
 
-- ``ID`` reads 0x4D434603: release 1.4.
+- ``ID`` reads 0x4D434603: release 1.4, or the low-power die of release 1.5
+  or 1.6, which the chip's own records must tell apart.
 - ``ID`` reads 0x4D434601 and that ``STATUS`` read returns 0x00000005
   (``DRAINED`` at 1): releases 1.1 to 1.3, which share one function and
   differ only in clock grade and die size, as the integration notes give
@@ -253,8 +271,11 @@ release.
 - ``ID`` reads 0x4D434601 and that read returns 0x00000001, since release 1.0
   has no ``DRAINED``: release 1.0.
 
-Mode bits take effect at beat 0 of the next tile row. ``TILE_ROWS`` is compared
-at each tile row boundary: the row index returns to 0 when it reaches R.
+A tile row runs in the mode bits that stand when its beat 0 is transferred.
+``TILE_ROWS`` is compared at each tile row boundary: the row index returns to
+0 when it reaches R. Releases 1.0 to 1.5 take the mode bits later, when beat 0
+leaves the input register, so on them a write raised after beat 0's transfer
+applies to that row while the hand-over rule holds the beat.
 
 Requests that meet
 ------------------
@@ -271,9 +292,11 @@ outcomes, because the register port is asynchronous to ``clk``.
    * - requests
      - outcome
    * - register read or write raised while ``rst_n`` is asserted
-     - the access waits and is carried out once the core reset has ended. A
-       read returns the value after the reset, and a write takes effect over
-       the reset value.
+     - the access waits and is carried out once the core reset has ended, and
+       a write takes effect over the reset value. A read raised at least three
+       ``reg_clk`` cycles before ``rst_n`` rises is carried out in the first
+       cycle after the reset and returns the reset values. One raised later
+       returns the values as it finds them, after any wake-up.
    * - register write under way when ``rst_n`` is asserted
      - the write takes effect. If it had already been written, it is written
        again after the reset. ``reg_ack`` may rise during the reset, and the
@@ -286,7 +309,12 @@ outcomes, because the register port is asynchronous to ``clk``.
        ``clk`` after that ``reg_clk`` edge: a fall before it has the write
        applied again, a fall at it or later clears the register. In the
        layout the delays of the request synchronizer and the reset path can
-       move the deciding edge to the second.
+       move the deciding edge to the second. For a write that a core reset
+       caught, the cycles count from the end of that reset: a second reset
+       that falls less than three ``clk`` cycles after ``rst_n`` rises has the
+       write applied again, one that falls five cycles or more after it
+       clears the register, and in between the order is free. The RTL decides
+       at the fourth rising edge of ``clk`` after ``rst_n`` rises.
    * - register read under way when ``rst_n`` is asserted
      - returns the value from before the reset if the core side had already
        read it, otherwise the value after the reset. ``reg_ack`` may rise
@@ -295,10 +323,10 @@ outcomes, because the register port is asynchronous to ``clk``.
      - a read that the slice had not answered is issued again after the reset
        to the slice and row that ``DISP_SELECT`` named when the read was
        raised, and returns that word. The select is taken when the request
-       reaches the core side, within three ``reg_clk`` cycles of ``reg_req``
-       rising once the access before it has completed. If ``rst_n`` is
-       asserted within those three cycles the order is free, and the read
-       may use ``DISP_SELECT`` as it stands after the reset instead. The store contents are kept. In release 1.0 the read issued
+       reaches the core side (Register port). If ``rst_n`` is asserted
+       within three ``reg_clk`` cycles of ``reg_req`` rising the order is
+       free, and the read may use ``DISP_SELECT`` as it stands after the
+       reset instead. The store contents are kept. In release 1.0 the read issued
        again used ``DISP_SELECT`` at its reset value, so it returned the word
        of slice 0, row 0.
    * - ``DISP_DATA`` read raised during ``rst_n``
@@ -338,12 +366,15 @@ outcomes, because the register port is asynchronous to ``clk``.
        For a write still under way at that moment the order is free, and it
        applies to that row or to the next.
    * - ``CONTROL`` write during a tile row
-     - the row keeps the mode bits sampled at its beat 0, through both passes
+     - the row keeps the mode bits that stood at the transfer of its beat 0,
+       through both passes
    * - ``TILE_ROWS`` write around a tile row boundary
-     - compared when the row's last beat is transferred, with the rule of the
-       ``CONTROL`` row above. If the new R is not above the index the next row
-       would get, the next row is row 0 of a new ensemble and expects
-       ``in_first``.
+     - compared when the row's last beat leaves the input register, one or
+       two cycles after its transfer, since the hand-over rule never holds a
+       row's last beat. A write acknowledged before that transfer applies,
+       and for one still under way the order is free. If the new R is not
+       above the index the next row would get, the next row is row 0 of a new
+       ensemble and expects ``in_first``.
    * - ``STATUS`` write that clears and a framing error counted in the same
        ``clk`` cycle
      - the clear acts on the values before that cycle and the error is the
@@ -379,8 +410,9 @@ outcomes, because the register port is asynchronous to ``clk``.
        been issued. The input takes one beat behind it, then ``in_ready``
        falls, and it rises again the cycle after the fill resumes.
    * - ``out_ready`` low after the last tick of a stream
-     - ``STATUS.IDLE`` reads 1 and ``in_ready`` is low about 32 cycles after
-       the last tick, while up to 16 beats still wait for ``out_ready``.
+     - ``STATUS.IDLE`` reads 1 and ``in_ready`` is low from the 33rd rising
+       edge of ``clk`` after the one that issues the last tick, while up to
+       16 beats still wait for ``out_ready``.
        ``STATUS.DRAINED`` reads 0 until the last of them has been
        transferred, and 1 from at most 8 cycles after that, or from a few
        cycles after a core reset, which drops them

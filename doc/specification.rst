@@ -119,9 +119,9 @@ Displacement word
    * - bits
      - field
    * - 7:0
-     - axial displacement, 16 da + axial fraction, signed, sixteenths (-56..56)
+     - axial displacement, 16 da + axial fraction, signed, sixteenths (-48..48)
    * - 15:8
-     - lateral displacement, 16 dl + lateral fraction, signed, sixteenths (-24..24)
+     - lateral displacement, 16 dl + lateral fraction, signed, sixteenths (-16..16)
    * - 29:16
      - S0, the winning sum
    * - 31:30
@@ -274,8 +274,12 @@ Modes
 
 ``CONTROL.MC_BYPASS`` sets every d to 0 in the realign and the map-back (the
 displacements are still estimated, filtered and stored). ``CONTROL.WF_BYPASS``
-sets w = y. With both set, the output equals the input. The distributor samples
-both bits at beat 0 of each tile row, and they hold for the whole of that row.
+sets w = y. With both set, the output equals the input. Each beat takes the
+two bits that stand in ``CONTROL`` at its transfer into the input register, and
+a tile row runs in the bits of its beat 0 for the whole row, through both
+passes. The hand-over rule can hold beat 0 in the input register for thousands
+of cycles (Pass 2 and the hand-over to the fill), and a write raised in that
+time applies from the next row.
 
 Slice schedule
 --------------
@@ -495,6 +499,10 @@ the synchronizer output, so every other flop can be a scan flop.
        whose request had reached the core may or may not have taken effect.
        The core domain and the stream are untouched.
 
+``rst_n`` must be low over at least one rising edge of ``clk``, and
+``reg_rst_n`` over at least two rising edges of ``reg_clk``, with both clocks
+running. Such a pulse is a full reset, and a shorter one is not allowed.
+
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` rises, ``in_ready`` stays low until the wake-up below has run, and
 the first beat accepted is the first ``in_valid`` beat after that.
@@ -530,15 +538,21 @@ Every slice has two gates at its clock root, both kit ICG cells behind
   applied and for 16 cycles after it.
 
 ``dist_active`` comes from the distributor with the broadcast. It is high while
-a tile row is partly received, while any received row has output left, for 32
-cycles after the last tick, and from the first ``in_valid`` of a wake-up. A
+a tile row is partly received, while any received row has output left, after
+the last tick until it falls at the 32nd rising edge of ``clk`` after the one
+that issues that tick, and from the first ``in_valid`` of a wake-up. So
+``in_ready`` is low from the 33rd edge after the last tick, the 23rd after the
+last output beat's transfer when ``out_ready`` is high. A
 tile row paused after its first frames therefore keeps the slices clocked until
 its displacements and output are done (second review case 1).
 
 Wake-up: when ``dist_active`` is low and ``in_valid`` rises, the distributor
-raises ``dist_active`` and keeps ``in_ready`` low for eight more cycles, so
-every slice's main gate is open before the first beat arrives. The wake-up
-costs eight cycles once per idle period and never during a stream.
+raises ``dist_active`` and keeps ``in_ready`` low at the edge that first
+samples ``in_valid`` high and at the eight after it, so every slice's main
+gate is open before the first beat arrives. The first beat is transferred at
+the ninth rising edge of ``clk`` after the one that first samples ``in_valid``
+high. The wake-up costs nine cycles once per idle period and never during a
+stream.
 
 Gate test pins take ``scan_en``. The flow's SDC leaves ``scan_en`` free, and the
 sign-off modes set it by case analysis (0 in ``func``, 1 in ``shift``).
@@ -1158,6 +1172,11 @@ slice instead of 48.2 mW, which brings the slice to about 37.7 mW against its
 goal of 48.0 mW and the die to about 318 mW against 400 mW. No other measure
 is needed for the goals. The registers, 16.2 mW a slice and most of them in
 the realign window and the correlator, would be the next.
+
+Release 1.6 is the same die with one change at the top: each beat carries the
+mode bits from its transfer (Modes), in a second patch of the distributor
+(``eco/mcf_lp/rtl_mode.patch``). The slice and its layout are those of
+release 1.5, and the top is laid out again in the same outline and pins.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@ JOBS ?= 8
 
 .PHONY: all model-test cases bench bench-slice function eco-bench eco-function grade-bench grade-bench-slice \
         compact-bench compact-bench-slice eco2-bench eco2-function lp-bench lp-bench-slice lp-function \
-        ci ci-slice-place ci-layout-check ci-slice-equiv ci-slice-early ci-top-early ci-top-sources ci-dft \
-        ci-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest clean
+        ci ci-lp-slice-place ci-lp-layout-check ci-lp-slice-equiv ci-lp-slice-early ci-lp-slice-views \
+        ci-lp-top-early ci-lp-dft ci-lp-placed-selftest ci-selftest clean
 
 all: ci
 
@@ -81,51 +81,69 @@ lp-function: lp-sources
 	  --out build/signoff/function-mcf_lp
 
 # CONTINUOUS INTEGRATION
-# The slice runs through placement, with its legality, macros and supplies checked, its netlist
-# proved equal to the RTL and its constraints judged early; the top is judged on its netlist.
+# CI judges the delivered die, the low-power levels. Its slice runs through placement, with its
+# legality, macros and supplies checked, its netlist proved equal to the RTL and its constraints judged
+# early. The top is judged early on its netlist, synthesized against views of the placed slice, so CI
+# routes nothing.
+CI_LP := $(MCF_ROOT)/build/ci/lp
+LP_SLICE_RESULTS = $(LP_BUILD)/mcf_slice/results/asap7/mcf_slice/base
+
 ci:
 	$(PYTHON) scripts/ci.py
 
-ci-slice-place: slice-place
-	DESIGN=mcf_slice RESULTS=$(mcf_slice_RESULTS) $(pnr_run) scripts/placed_checks.tcl
+ci-lp-slice-place: lp-slice-place
+	DESIGN=mcf_slice RESULTS=$(LP_SLICE_RESULTS) $(pnr_run) scripts/placed_checks.tcl
 
-ci-layout-check: slice-place
-	$(PYTHON) scripts/check_layout.py mcf_slice --plan $(SLICE_BUILD)/floorplan/floorplan.json \
-	  --def $(SLICE_BUILD)/place/mcf_slice.def
+ci-lp-layout-check: lp-slice-place
+	$(PYTHON) scripts/check_layout.py mcf_slice --plan $(LP_BUILD)/mcf_slice/floorplan/floorplan.json \
+	  --config-mk flow/mcf_slice_lp/config.mk --def $(LP_BUILD)/mcf_slice/place/mcf_slice.def
 
-ci-slice-equiv: slice-equivalence
+ci-lp-slice-equiv: lp-slice-equivalence
 
-ci-slice-early: slice-place
-	$(SIGNOFF) run signoff/mcf_slice.toml --early $(SLICE_BUILD)/place/mcf_slice.def -j $(JOBS) \
-	  --out build/signoff/early-mcf_slice
+ci-lp-slice-early: lp-slice-place
+	$(SIGNOFF) run signoff/mcf_slice_lp.toml --early $(LP_BUILD)/mcf_slice/place/mcf_slice.def -j $(JOBS) \
+	  --out build/signoff/early-mcf_slice_lp
 
-ci-top-early: top-place
-	$(SIGNOFF) run signoff/mcf.toml --early $(TOP_BUILD)/place/mcf.def -j $(JOBS) --out build/signoff/early-mcf
+# Views of the placed slice, one corner a session, with ideal clocks. They serve only the top's early
+# run, in a folder of their own.
+ci-lp-slice-views: lp-slice-place
+	mkdir -p $(CI_LP)/mcf_slice/abstract
+	for corner in ss tt ff; do \
+	  cd $(CI_LP)/mcf_slice/abstract && VIEW_CORNER=$$corner VIEW_SDC=$(MCF_ROOT)/constraints/mcf_slice_lp.sdc \
+	    RESULTS=$(LP_SLICE_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) MCF_ROOT=$(MCF_ROOT) $(pnr_run) $(MCF_ROOT)/flow/abstract_placed.tcl \
+	    > abstract_$$corner.log 2>&1 || (tail -20 abstract_$$corner.log; exit 1); \
+	done
+	grep -h "^view" $(CI_LP)/mcf_slice/abstract/abstract_*.log
 
-# The feed points of both top configurations are the script's output pasted in, so they must equal a
-# fresh run of the script on this floorplan.
-ci-top-sources: top-floorplan
-	rm -rf build/ci/sources && mkdir -p build/ci/sources
-	RESULTS=$(mcf_RESULTS) BUMPS=$(TOP_BUILD)/floorplan/bumps.tcl SOURCES=build/ci/sources/power_sources.toml \
-	  $(pnr_run) $(MCF_ROOT)/flow/power_sources.tcl > build/ci/sources/power_sources.log 2>&1 \
-	  || (tail -20 build/ci/sources/power_sources.log; false)
-	$(PYTHON) scripts/check_layout.py mcf --plan $(TOP_BUILD)/floorplan/floorplan.json \
-	  --sources build/ci/sources/power_sources.toml --config signoff/mcf.toml --config signoff/mcf_eco1.toml
+ci-lp-top-early: ci-lp-slice-views lp-sources
+	$(LP_MAKE) do-top-synth SLICE_VIEWS=$(CI_LP)/mcf_slice/abstract TOP_BUILD=$(CI_LP)/mcf
+	$(SIGNOFF) run signoff/mcf_lp.toml -D layouts=build/ci/lp --early $(CI_LP)/mcf/synth/mcf.v -j $(JOBS) \
+	  --out build/signoff/early-mcf_lp
 
-ci-dft: reset-x-rtl scan-shift-slice
+# The four-state reset check on the patched RTL, and scan shift through the placed slice's chains.
+ci-lp-dft: lp-slice-place
+	$(LP_DFT) reset-x-rtl scan-shift-slice
 
 # The placed checks must fail on a layout with a macro moved out of the core and a supply pin cut.
-ci-placed-selftest: slice-place
+ci-lp-placed-selftest: lp-slice-place
 	rm -rf build/selftest/placed && mkdir -p build/selftest/placed
-	DESIGN=mcf_slice RESULTS=$(mcf_slice_RESULTS) BAD=build/selftest/placed \
+	DESIGN=mcf_slice RESULTS=$(LP_SLICE_RESULTS) BAD=build/selftest/placed \
 	  $(pnr_run) tests/cases/checks/placed_macro_outside/damage.tcl > build/selftest/placed/damage.log 2>&1
 	if DESIGN=mcf_slice RESULTS=build/selftest/placed $(pnr_run) scripts/placed_checks.tcl \
 	  > build/selftest/placed/check.log 2>&1; then echo "placed checks passed a damaged layout"; false; \
 	else grep -q "lies outside the core" build/selftest/placed/check.log && grep -q "not on a supply net" \
 	  build/selftest/placed/check.log && echo "placed checks fail on the damaged layout, as they must"; fi
 
+ci-selftest: check-selftest eco2-bench-selftest lp-bench-selftest
+
+# SELF TESTS ON THE 1.0 LAYOUTS
+# The scan and reset simulations' self test needs netlists of both levels, and the feed checks a top
+# floorplan, so they run on the 1.0 build outside CI.
+.PHONY: layout-selftest feed-selftest sources-selftest
+layout-selftest: dftsim-selftest feed-selftest sources-selftest
+
 # The feed check must fail on a top floorplan with one slice moved off the straps.
-ci-feed-selftest: top-floorplan
+feed-selftest: top-floorplan
 	rm -rf build/selftest/feed && mkdir -p build/selftest/feed
 	if MCF_ROOT=$(MCF_ROOT) RESULTS=$(mcf_RESULTS) $(pnr_run) tests/cases/checks/slice_feed_shifted/damage.tcl \
 	  > build/selftest/feed/check.log 2>&1; then echo "feed check passed a shifted slice"; false; \
@@ -133,7 +151,7 @@ ci-feed-selftest: top-floorplan
 	  && echo "feed check fails on the shifted slice, as it must"; fi
 
 # The feed-point comparison must fail on a list with one point moved.
-ci-sources-selftest: top-floorplan
+sources-selftest: top-floorplan
 	rm -rf build/selftest/sources && mkdir -p build/selftest/sources
 	RESULTS=$(mcf_RESULTS) BUMPS=$(TOP_BUILD)/floorplan/bumps.tcl SOURCES=build/selftest/sources/power_sources.toml \
 	  $(pnr_run) $(MCF_ROOT)/flow/power_sources.tcl > build/selftest/sources/power_sources.log 2>&1 \
@@ -144,9 +162,6 @@ ci-sources-selftest: top-floorplan
 	else grep -q "sources.VDD of .* 1 missing and 1 extra .* first missing M9 (344.160, 180.000)" \
 	  build/selftest/sources/check.log && test $$(grep -c "^FAIL" build/selftest/sources/check.log) -eq 1 \
 	  && echo "feed-point comparison fails on the moved point, as it must"; fi
-
-ci-selftest: check-selftest dftsim-selftest ci-placed-selftest ci-feed-selftest ci-sources-selftest \
-  eco2-bench-selftest lp-bench-selftest
 
 clean:
 	rm -rf build/*

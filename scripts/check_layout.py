@@ -126,8 +126,8 @@ def check_plan(plan, report):
         report.check(True, f"{design}: {len(plan['pins'])} pins on their planned edges")
 
 
-def check_settings(design, plan, report):
-    config = make_variables(ROOT / "flow" / design / "config.mk")
+def check_settings(design, plan, report, config_path=None):
+    config = make_variables(config_path or ROOT / "flow" / design / "config.mk")
     top_layer = "M6" if design == "mcf_slice" else "M7"
     report.check(config.get("MAX_ROUTING_LAYER") == top_layer,
                  f"{design}: signals route up to {top_layer} ({config.get('MAX_ROUTING_LAYER')})")
@@ -441,6 +441,7 @@ def main():
     parser.add_argument("design", choices=["mcf_slice", "mcf"])
     parser.add_argument("--plan", type=pathlib.Path, help="floorplan.json written by flow/floorplan.py")
     parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="placed DEF of the level")
+    parser.add_argument("--config-mk", type=pathlib.Path, help="the level's flow configuration, when not the 1.0 one")
     parser.add_argument("--sources", type=pathlib.Path, help="feed points written by flow/power_sources.tcl")
     parser.add_argument("--config", action="append", default=[], help="sign-off configuration whose feed points "
                         "must equal those of --sources (repeatable)")
@@ -455,7 +456,7 @@ def main():
 
     report = Report()
     check_plan(plan, report)
-    check_settings(args.design, plan, report)
+    check_settings(args.design, plan, report, args.config_mk)
     if args.def_file:
         check_def(plan, args.def_file, report)
     if args.sources or args.config:

@@ -2,35 +2,38 @@
 import os
 import subprocess
 import sys
+import threading
 import time
 
 LOG_DIR = os.path.join("build", "ci")
 
-STEPS = [
-    ("model", ["make", "model-test"]),
-    ("function-mcf", ["signoff", "run", "signoff/mcf.toml", "--only", "lock,design,bench,coverage,mutants",
-                      "-j", "12", "--out", "build/ci/function-mcf"]),
-    ("function-mcf_slice", ["signoff", "run", "signoff/mcf_slice.toml", "--only", "lock,design,bench",
-                            "-j", "12", "--out", "build/ci/function-mcf_slice"]),
-    ("function-mcf_eco1", ["make", "eco-bench", "JOBS=12"]),
-    ("function-mcf_slice_1100", ["make", "grade-bench-slice", "JOBS=12"]),
-    ("function-mcf_1100", ["make", "grade-bench", "JOBS=12"]),
-    ("function-mcf_slice_compact", ["make", "compact-bench-slice", "JOBS=12"]),
-    ("function-mcf_compact", ["make", "compact-bench", "JOBS=12"]),
-    ("function-mcf_eco2", ["make", "eco2-bench", "JOBS=12"]),
-    ("function-mcf_slice_lp", ["make", "lp-bench-slice", "JOBS=12"]),
-    ("function-mcf_lp", ["make", "lp-bench", "JOBS=12"]),
-    ("lp-checks-mcf_lp", ["make", "lp-bench-checks"]),
-    ("unit-mcf_distributor", ["make", "units-bench-selftest"]),
-    ("place-mcf_slice", ["make", "ci-slice-place"]),
-    ("layout-check-mcf_slice", ["make", "ci-layout-check"]),
-    ("equivalence-mcf_slice", ["make", "ci-slice-equiv"]),
-    ("early-mcf_slice", ["make", "ci-slice-early"]),
-    ("early-mcf", ["make", "ci-top-early"]),
-    ("sources-mcf", ["make", "ci-top-sources"]),
-    ("reset-and-scan", ["make", "ci-dft"]),
-    ("check-selftests", ["make", "ci-selftest"]),
+# The copy of the delivered die's sources is made once, ahead of the lanes, which then only read it.
+SETUP = [
+    ("sources-mcf_lp", ["make", "lp-sources"]),
 ]
+
+# LANES
+# The two lanes run side by side. The mutants are the longest step, so the function lane runs them
+# alone with 8 jobs, and the layout lane takes the shorter bench runs once its layout steps are done.
+LANES = {
+    "layout": [
+        ("place-mcf_slice_lp", ["make", "ci-lp-slice-place"]),
+        ("layout-check-mcf_slice_lp", ["make", "ci-lp-layout-check"]),
+        ("placed-selftest-mcf_slice_lp", ["make", "ci-lp-placed-selftest"]),
+        ("equivalence-mcf_slice_lp", ["make", "ci-lp-slice-equiv"]),
+        ("early-mcf_slice_lp", ["make", "ci-lp-slice-early", "JOBS=4"]),
+        ("early-mcf_lp", ["make", "ci-lp-top-early", "JOBS=4"]),
+        ("reset-and-scan-mcf_lp", ["make", "ci-lp-dft"]),
+        ("function-mcf_slice_lp", ["make", "lp-bench-slice", "JOBS=6"]),
+        ("lp-checks-mcf_lp", ["make", "lp-bench-checks"]),
+        ("unit-mcf_distributor", ["make", "units-bench-selftest"]),
+        ("check-selftests", ["make", "ci-selftest"]),
+    ],
+    "function": [
+        ("model", ["make", "model-test"]),
+        ("function-mcf_lp", ["make", "lp-function", "JOBS=8"]),
+    ],
+}
 
 
 def run_step(name, command):
@@ -44,25 +47,46 @@ def run_step(name, command):
     return result.returncode, minutes, tail
 
 
-def main():
-    os.makedirs(LOG_DIR, exist_ok=True)
-    only = set(sys.argv[1:])
-    passed = 0
-    failed = 0
-    for name, command in STEPS:
+class Results:
+    def __init__(self):
+        self.lock = threading.Lock()
+        self.passed = 0
+        self.failed = 0
+
+    def report(self, lane, name, command, code, minutes, tail):
+        with self.lock:
+            verdict = "PASS" if code == 0 else "FAIL"
+            print(f"{verdict} {name} ({lane}, {minutes:.1f} min): {' '.join(command)}", flush=True)
+            if code == 0:
+                self.passed += 1
+            else:
+                self.failed += 1
+                for line in tail:
+                    print("    " + line, flush=True)
+
+
+def run_lane(lane, steps, only, results):
+    for name, command in steps:
         if only and name not in only:
             continue
         code, minutes, tail = run_step(name, command)
-        verdict = "PASS" if code == 0 else "FAIL"
-        print(f"{verdict} {name} ({minutes:.1f} min): {' '.join(command)}", flush=True)
-        if code == 0:
-            passed += 1
-        else:
-            failed += 1
-            for line in tail:
-                print("    " + line)
-    print(f"{passed} passed, {failed} failed")
-    return 1 if failed else 0
+        results.report(lane, name, command, code, minutes, tail)
+
+
+def main():
+    os.makedirs(LOG_DIR, exist_ok=True)
+    only = set(sys.argv[1:])
+    results = Results()
+    start = time.time()
+    run_lane("setup", SETUP, set(), results)
+    lanes = [threading.Thread(target=run_lane, args=(lane, steps, only, results)) for lane, steps in LANES.items()]
+    for thread in lanes:
+        thread.start()
+    for thread in lanes:
+        thread.join()
+    minutes = (time.time() - start) / 60.0
+    print(f"{results.passed} passed, {results.failed} failed in {minutes:.1f} min")
+    return 1 if results.failed else 0
 
 
 if __name__ == "__main__":

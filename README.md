@@ -422,11 +422,19 @@ the tile-store read slack of each bank pair).
 ## Building and testing
 
 The test command is `make ci` (also `bash .ci/run`, which first checks the
-tools). It runs the model's tests, the bench at both levels and at both grades
-through the sign-off command, the slice flow through global placement, the equivalence
-check of that netlist, the early sign-off runs and the layout check, which
-also holds the top's supply feed points in the sign-off configurations to a
-fresh run of the feed-point script on the top floorplan.
+tools). It judges the delivered die, the low-power levels of release 1.6, in
+two lanes side by side. One runs the model's tests and the top's lock, design,
+bench, coverage and mutants through the sign-off command. The other takes the
+low-power slice through global placement with the placed checks (and their
+selftest on a damaged copy) and the layout check, proves the placed netlist
+equal to the RTL, runs the early sign-off of the slice on its placed DEF and
+of the top on its synthesized netlist (against views of the placed slice),
+the four-state reset check on the patched RTL and scan shift through the
+placed slice, and then the slice's lock, design and bench, the low-power
+bench checks (`make lp-bench-checks`), the distributor's unit bench and the
+checks' and benches' selftests. CI routes nothing. The feed-point,
+feed-check and scan and reset simulation selftests need the 1.0 layouts and
+run in `make layout-selftest`, outside CI.
 
 `make signoff` rebuilds both levels and the ECO from a clean checkout to GDS
 and runs the sign-off command on the three released configurations, the
@@ -437,9 +445,9 @@ the ECO's scan and reset simulations and the released-views check, and then
 `make signoff-eco2`, the same for the metal-only ECO of release 1.4, and
 `make signoff-lp`, the same for the low-power derivative of release 1.5 (both
 build every released level first, so that the released-views check covers
-them). CI also runs the ECOs', the grade's and the derivatives' lock, design
-and bench checks, the release 1.4 and 1.5 bench selftests, the low-power
-bench checks (`make lp-bench-checks`) and the distributor's unit bench.
+them). The benches of the earlier releases run outside CI, in `make bench`,
+`make eco-bench`, `make grade-bench`, `make compact-bench`, `make eco2-bench`
+and their slice targets.
 `make signoff SIGNOFF_FLAGS=--record` records the runs' figures in
 `runs/signoff.csv`. `make release` then runs the ten configurations again
 with the release bars, which compare the figures with that record.

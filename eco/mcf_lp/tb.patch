@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/lp_checks.sv
-@@ -0,0 +1,240 @@
+@@ -0,0 +1,313 @@
 +`timescale 1ns/1ps
 +
 +// TALLIES
@@ -19,6 +19,10 @@
 +  longint pair_compares = 0;
 +  longint data_errors = 0;
 +
++  int     distributors = 0;
++  longint row_ends = 0;                     // last beats of a row timed from transfer to pop
++  longint longest_wait = 0;
++
 +  function automatic int add_sram(string name);
 +    sram_name.push_back(name);
 +    sram_pulses.push_back(0);
@@ -30,6 +34,10 @@
 +
 +  function automatic void add_pairs(int count);
 +    pairs += count;
++  endfunction
++
++  function automatic void add_distributor();
++    distributors++;
 +  endfunction
 +
 +  // The instance that holds a checker, named from below the bench's dut.
@@ -172,6 +180,61 @@
 +
 +endmodule
 +
++// LAST BEAT OF A ROW
++
++// TILE_ROWS is compared when a row's last beat leaves the input register. The hand-over rule closes the fill only at
++// a frame's first beat, and the last frame of a row stays open once it has opened, so that beat must leave within two
++// cycles of its transfer. The queue holds the transfer edges of the beats in the input register and the skid buffer,
++// oldest first, and the core reset empties both.
++module lp_last_beat_check (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        accept,
++  input logic        pop,
++  input logic        at_row_end,
++  input logic [15:0] rows_in
++);
++
++  localparam int LONGEST_WAIT = 2;
++
++  longint edges = 0;
++  longint taken [$];
++  longint held;
++  bit     armed = 1'b0;
++  string  message;
++
++  initial lp_checks_pkg::add_distributor();
++
++  always @(posedge clk) begin
++    edges++;
++    armed = armed || (mcf_tb.reset_seen && mcf_tb.rst_n === 1'b1);
++    if (!armed || rst_n !== 1'b1) begin
++      taken.delete();
++    end else begin
++      if (pop === 1'b1) begin
++        if (taken.size() == 0) begin
++          mcf_tb.fail("a beat left the input register with no transfer left to match it");
++        end else begin
++          held = edges - taken.pop_front();
++          if (at_row_end === 1'b1) begin
++            lp_checks_pkg::row_ends++;
++            if (held > lp_checks_pkg::longest_wait) lp_checks_pkg::longest_wait = held;
++            // Reported twice on purpose: fail() gives the bench's verdict, $error the simulator's exit status.
++            if (held > LONGEST_WAIT) begin
++              message = $sformatf("last beat of row %0d left the input register %0d cycles after its transfer, at most %0d allowed",
++                                  rows_in, held, LONGEST_WAIT);
++              $error("%s", message);
++              mcf_tb.fail(message);
++            end
++          end
++        end
++      end
++      if (accept === 1'b1) taken.push_back(edges);
++    end
++  end
++
++endmodule
++
 +// RUN REPORT
 +
 +// Counts are printed when the run ends, after the bench's verdict. A check that judged nothing in a run that took
@@ -220,6 +283,14 @@
 +      if (mcf_tb.accepted >= ROW_BEATS && lp_checks_pkg::pair_loads == 0) miss("pair data check compared no word read");
 +    end
 +
++    if (lp_checks_pkg::distributors == 0) begin
++      $display("LP last-beat check: not run, the build has no mcf_distributor");
++    end else begin
++      $display("LP last-beat check: %0d rows, longest wait %0d cycles", lp_checks_pkg::row_ends,
++               lp_checks_pkg::longest_wait);
++      if (mcf_tb.accepted >= ROW_BEATS && lp_checks_pkg::row_ends == 0) miss("last-beat check judged no row");
++    end
++
 +    if (window_open) begin
 +      automatic longint cycles = mcf_tb.accept_cycle[last_beat()] - mcf_tb.accept_cycle[first_beat()] + 1;
 +      foreach (lp_checks_pkg::sram_name[index]) begin
@@ -240,4 +311,6 @@
 +bind fakeram7_256x32 lp_sram_clock_check u_lp_clock_check (.clk(clk), .ce_in(ce_in));
 +bind mcf_tile_store lp_pair_data_check u_lp_data_check (.clk(clk), .rst_n(rst_n), .ce_a(ce_a), .ce_b(ce_b),
 +  .write_en(write_en), .rdata_a(rdata_a), .rdata_b(rdata_b), .data(data));
++bind mcf_distributor lp_last_beat_check u_lp_last_beat_check (.clk(clk), .rst_n(rst_n), .accept(accept), .pop(pop),
++  .at_row_end(at_row_end), .rows_in(rows_in));
 +bind mcf_tb lp_run_report u_lp_report ();

@@ -692,6 +692,63 @@ New checks of release 1.5 and the runs that cover them:
        held, none of 149 rerouted; the wire check fails on the released 1.4
        route
 
+Review of the mode fix
+----------------------
+
+Release 1.6 changes the top's distributor alone (specification, Modes). Before
+the patch we read the distributor against the interface's Requests that meet
+for every setting that a tile row takes from ``CONTROL``, and worked the
+hand-over rule cycle by cycle for the beats it can hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+   * - MF1
+     - Releases 1.0 to 1.5 take the mode bits from ``CONTROL`` when beat 0
+       leaves the input register. With the output stalled the hand-over rule
+       holds beat 0 of row t+2 there, so a ``CONTROL`` write raised after
+       that beat's transfer changes the row's mode, where the interface
+       gives the next row.
+     - breaks the interface
+     - Each beat carries the bits that stand at its transfer through the
+       input register and the skid buffer, and the row takes those of its
+       beat 0.
+   * - MF2
+     - ``TILE_ROWS`` is also compared when a beat leaves the input register,
+       the row's last one. The hand-over rule closes the fill only ahead of
+       a frame's first beat, and the last frame of a row stays open once it
+       has opened, so that beat leaves at the edge after its transfer.
+     - wording
+     - No change to the RTL. The interface says when R is compared, and a
+       bound check holds the wait to two cycles in every bench run.
+
+New checks of release 1.6 and the runs that cover them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - run
+   * - a ``CONTROL`` write raised while the hand-over rule holds beat 0 of
+       row 2 applies from row 3 (MF1)
+     - ``bypass`` with the bench patch ``eco/mcf_lp/tb_mode.patch``, in
+       ``make lp-bench`` (in CI) and sign-off's ``bench`` and ``gatesim`` of
+       ``mcf_lp``; beat 0 held 346 cycles with the write acknowledged during
+       the hold. The 1.5 RTL fails it at beat 8,448
+   * - a row's last beat leaves the input register at most two cycles after
+       its transfer (MF2)
+     - ``make lp-bench-checks`` (in CI): one cycle in all twelve runs,
+       38 rows
+   * - both checks fail on hand-made variants (the mode taken when beat 0
+       leaves, the last beat held)
+     - ``make lp-bench-selftest`` (in CI)
+
 State at release
 ----------------
 

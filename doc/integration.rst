@@ -1068,6 +1068,54 @@ slice already stopped its SRAMs behind the main gate. Software needs no
 change and cannot tell 1.5 from 1.4: ``ID`` and every register read the
 same.
 
+Release 1.6
+-----------
+
+Release 1.6 is the low-power die of release 1.5 with one change to the top's
+RTL: a tile row runs in the mode bits that stand when its beat 0 is
+transferred (interface, Requests that meet; Faujasite-MCF specification,
+Modes). On releases 1.0 to 1.5 a ``CONTROL`` write raised after that
+transfer still changes the row while the hand-over rule holds beat 0, which
+it does for as long as the output is stalled, and software cannot see at the
+ports when the beat leaves. The slice, its abstract and its timing views are
+those of release 1.5 byte for byte, and the top is laid out again in the same
+outline, ports, pin places and pin order. The figures below are read from the
+clean ``make signoff-lp SIGNOFF_FLAGS=--record`` of 0f637a4 and its
+``make handoff-lp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.6 against release 1.5
+   * - outline, pins, pin order
+     - unchanged (the frozen checks of both levels' sign-off)
+   * - slice abstract and timing views
+     - equal to release 1.5's, byte for byte
+   * - bump plan and feed points
+     - unchanged, 720 points on ``VDD`` and 644 on ``VSS``
+   * - power on the workload (typical corner)
+     - 309.1 mW (goal 400.0), each slice 36.6 mW (goal 48.0); 1.5: 309.0
+       and 36.6 mW
+   * - static drop
+     - 0.25% in the slice and 0.46% at the top, 0.72% together (1.5: 0.76%)
+   * - timing views and resolved SDCs
+     - written from the 1.6 layouts into ``build/handoff-lp``; the top's
+       views agree with its layout within 9.6 ps at SS and 5.2 ps at FF
+       without the CRPR credit, and the resolved SDCs read back within
+       0.1 ps of sign-off
+   * - spare cells
+     - as in release 1.5: the top passes the rule, and 80 cells on the
+       slice's north edge have two or three spare flops within 40 um
+       instead of seven (open)
+
+Software needs no change. ``ID`` reads 0x4D434603, as on releases 1.4 and 1.5,
+so the block cannot tell the three dies apart and the chip's own records must.
+Software that changes the mode between tile rows while the output may be
+stalled gets, on 1.6, the mode it wrote from the next row whose beat 0 is
+transferred after ``reg_ack``. On 1.0 to 1.5 the same write can also catch
+the row whose beat 0 is held.
+
 Open items
 ----------
 

@@ -1,7 +1,8 @@
 # LOW-POWER DERIVATIVE
-# Release 1.5 is the 1.4 die with each SRAM clocked only on its accesses, in the outline and pins of
-# the compact die. The RTL and bench of releases 1.0 to 1.4 stay as released: the patches of both
-# ECOs and then those in eco/mcf_lp are applied to a copy of their own, which gives both levels' RTL.
+# The low-power die is the 1.4 die with each SRAM clocked only on its accesses, in the outline and
+# pins of the compact die (release 1.5), and with the mode bits taken at the transfer of beat 0
+# (release 1.6). The RTL and bench of releases 1.0 to 1.4 stay as released: the patches of both ECOs
+# and then those in eco/mcf_lp are applied to a copy of their own, which gives both levels' RTL.
 # Both levels are built in build/flow-lp. Targets are the flow's own with lp- in front:
 # lp-slice-place, lp-top-gds, lp-slice-views, ...
 LP_NAME := lp

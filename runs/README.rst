@@ -702,3 +702,69 @@ this file; ``signoff.csv`` holds the recorded sign-off figures.
      - 0
      - 69,501 placed
      - r12
+   * - flow of the top with the mode fix (flow figures)
+     - d5bba97
+     - ``mcf_lp``
+     - GDS
+     - +87.1
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 20,925 placed
+     - r13
+   * - sign-off of that top, slack, electrical and clocks only
+     - d5bba97 working build
+     - ``mcf_lp``
+     - sign-off, three checks
+     - +94.1
+     - 0
+     - +12.5
+     - none
+     - not run
+     - 20,925 placed
+     - r13
+   * - clean run ``make signoff-lp SIGNOFF_FLAGS=--record``
+     - 0f637a4
+     - ``mcf_slice_lp``
+     - sign-off, whole
+     - +66.1
+     - 0
+     - +18.1
+     - none
+     - 0
+     - 69,204 placed
+     - r13
+   * - clean run ``make signoff-lp SIGNOFF_FLAGS=--record``
+     - 0f637a4
+     - ``mcf_lp``
+     - sign-off, whole
+     - +94.1
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 20,925 placed
+     - r13
+   * - release run
+     - 0f637a4 build
+     - ``mcf_slice_lp``
+     - sign-off, release bars
+     - +66.1
+     - 0
+     - +18.1
+     - none
+     - 0
+     - 69,204 placed
+     - r13
+   * - release run
+     - 0f637a4 build
+     - ``mcf_lp``
+     - sign-off, release bars
+     - +94.1
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 20,925 placed
+     - r13

@@ -106,19 +106,19 @@ mcf_lp,bench_in_samples_per_kcycle,4000
 mcf_lp,bench_latency_cycles,7114
 mcf_lp,bench_steady_from_ns,8545.5
 mcf_lp,bench_steady_to_ns,24928.5
-mcf_lp,cell_area_um2,3331.33
+mcf_lp,cell_area_um2,3328.4
 mcf_lp,core_area_um2,13618.9
 mcf_lp,die_area_um2,199874
 mcf_lp,excepted_endpoints,624
 mcf_lp,exceptions,15
-mcf_lp,hold_slack_ns,0.010616
+mcf_lp,hold_slack_ns,0.012539
 mcf_lp,max_delays_ns,2.5
 mcf_lp,period_ns,1
-mcf_lp,power_mw,309.017
-mcf_lp,setup_slack_ns,0.08638
-mcf_lp,synth_cells,12899
-mcf_lp,timed_endpoints,22018
-mcf_lp,wire_length_um,410637
+mcf_lp,power_mw,309.077
+mcf_lp,setup_slack_ns,0.094067
+mcf_lp,synth_cells,12918
+mcf_lp,timed_endpoints,22034
+mcf_lp,wire_length_um,409459
 mcf_slice,bench_cycles,32673
 mcf_slice,bench_idle_from_ns,442.5
 mcf_slice,bench_idle_to_ns,3442.5

@@ -1,8 +1,8 @@
 include = "signoff/mcf_lp.limits.toml"
 design = "designs/mcf_lp.json"
 
-# The low-power derivative of the top (release 1.5): the function of release 1.4 over the low-power
-# slices, built anew in $layouts.
+# The low-power derivative of the top (release 1.6): the function of release 1.4 with the mode bits
+# taken at the transfer of beat 0, over the low-power slices, built anew in $layouts.
 # The power run is the bench's workload, and '-D power_run=idle -D power_window=idle' gives the idle one.
 [vars]
 power_run = "workload"

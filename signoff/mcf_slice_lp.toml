@@ -1,7 +1,7 @@
 include = "signoff/mcf_slice_lp.limits.toml"
 design = "designs/mcf_slice_lp.json"
 
-# The low-power derivative of the slice (release 1.5), built in $layouts.
+# The low-power derivative of the slice (releases 1.5 and 1.6), built in $layouts.
 # The power run is the bench's workload, and '-D power_run=idle -D power_window=idle' gives the idle one.
 [vars]
 power_run = "workload"

@@ -14,8 +14,58 @@ level (`mcf`).
 
 ## Status
 
-Release 1.5 is the current release. Every release below still builds from this
-checkout and stays as released.
+Release 1.6 is the current release. Releases 1.0 to 1.4 still build from this
+checkout and stay as released. Release 1.5 builds as released from commit
+caa4023, since `make signoff-lp` now builds the top of release 1.6.
+
+## Release 1.6
+
+**Release 1.6: the low-power die of release 1.5 with the mode bits of a tile
+row taken at the transfer of its beat 0, signed off at both levels; the
+slice's spare rule stays open.** Its figures come from one
+`make signoff-lp SIGNOFF_FLAGS=--record` of a clean checkout of commit
+0f637a4, which built every released level and both low-power levels from an
+empty `build/` and ran the whole sign-off of `mcf_slice_lp` (**SIGNOFF PASS**,
+28 passed) and `mcf_lp` (**SIGNOFF PASS**, 29 passed, mutants and coverage on
+the locked bench with both ECOs' bench patches and that of release 1.6),
+the six own checks, the feed-point check, the routed netlists' equivalence, the
+scan and reset simulations and the released-views check, all passing, and the
+spare check, which fails at the slice as in release 1.5 (run record Release
+1.6 in `runs/`). The release run of `mcf_slice_lp` on that build gave
+**SIGNOFF PASS** (29 passed) and that of `mcf_lp` **SIGNOFF PASS** (30
+passed), and `make handoff-lp` passed its checks and its read-back selftest.
+
+On releases 1.0 to 1.5 the distributor took the mode bits when beat 0 left
+the input register. With the output stalled the hand-over rule holds beat 0
+there, so a `CONTROL` write raised after its transfer changed that row,
+where the interface gives the next one. Each beat now carries the bits that
+stood at its transfer (`eco/mcf_lp/rtl_mode.patch`, four flops at the top).
+The bench's `bypass` run holds beat 0 of row 2 for 346 cycles, writes row 3's
+mode while it is held and checks both rows, and the 1.5 RTL fails it. The
+slice and its views are those of release 1.5 byte for byte, and the top was
+laid out again in the same outline, ports, pins and pin order.
+
+![routed top of release 1.6](doc/images/mcf_lp_routed.png)
+
+| item | release 1.6 (0f637a4) | release 1.5 (40997c4) |
+| --- | --- | --- |
+| mode bits of a row | those at the transfer of its beat 0 | those when beat 0 leaves the input register |
+| power on the workload, top; slice | **309.1 mW** (goal 400.0); **36.6 mW** (goal 48.0) | 309.0 mW; 36.6 mW |
+| setup at SS, slice; top; flat | +66.1 ps; +94.1 ps; +66.0 ps | +66.1 ps; +86.4 ps; +66.0 ps |
+| hold at FF, slice; top; flat | +18.1 ps; +12.5 ps; +12.5 ps | +18.1 ps; +10.6 ps; +10.6 ps |
+| clock skew, flat; static drop, both levels | 44.8 ps over 97,387 sinks; 0.72% | 48.4 ps; 0.76% |
+| mutants, coverage (top) | 86.7% and 85%, lines 100%, branches 99.8% | the same |
+| slice layout and views | equal to release 1.5's | |
+
+Open for release 1.6: the slice's spare rule still fails (80 cells on its
+north edge have two or three spare flops within 40 um instead of seven, run
+record Release 1.5), so `make signoff-lp` ends in failure on that step
+alone. No sign-off mutant fell in the new lines, and the hand-made variant
+`mode_at_pop` stands in. `ID` still reads 0x4D434603, so the block cannot
+tell release 1.6 from 1.4 and 1.5. The further DRC draws of release 1.5 were
+not repeated for the new top. CI now judges the delivered die; its run on a
+fresh clone took 21.9 minutes beside a sign-off run, so the 20-minute aim is
+not shown.
 
 ## Release 1.5
 
@@ -406,11 +456,11 @@ the tile-store read slack of each bank pair).
 | `doc/` | specification, interface, design review, own checks |
 | `model/` | Python reference model and the vector generator |
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | the ECOs' RTL and bench patches and design files: release 1.1 (`mcf_eco1`), the metal-only gate patch of release 1.4 (`mcf_eco2`) and the low-power derivative's RTL and bench-check patches (`mcf_lp`) |
+| `eco/` | the ECOs' RTL and bench patches and design files: release 1.1 (`mcf_eco1`), the metal-only gate patch of release 1.4 (`mcf_eco2`) and the low-power die's RTL patches (SRAM clock gates, mode bits) and bench patches (`mcf_lp`) |
 | `designs/` | design files of the slice, of the 1.1 GHz grade's levels and of the compact and low-power derivatives' |
 | `tb/` | top-level testbench, SRAM and clock-gate simulation models, scan and reset benches |
 | `tests/cases/` | vectors written by the model (generated, with their generator) |
-| `tests/eco2_variants/`, `tests/lp_variants/` | deliberate bugs of the release 1.4 and 1.5 functions that their bench selftests must catch |
+| `tests/eco2_variants/`, `tests/lp_variants/` | deliberate bugs of the release 1.4 and 1.6 functions that their bench selftests must catch |
 | `tests/units/` | unit bench of the distributor's `FRAME_ERRORS` saturation and clear, with a deliberate bug |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan generator, layout hooks and flow configuration |

@@ -132,7 +132,7 @@ The port runs on ``reg_clk`` with a four-phase handshake:
 Outside resets, ``reg_ack`` rises at the fifth rising edge of ``reg_clk``
 counted from the first that samples ``reg_req`` high, more than four and at
 most five ``reg_clk`` cycles after ``reg_req`` rises. A ``DISP_DATA`` read,
-which makes the round trip to the slice, is acknowledged at the sixth or
+which makes the round trip to the slice, is acknowledged at the fifth to
 seventh edge, at most seven cycles after ``reg_req``. ``reg_ack`` falls at the
 second rising edge of ``reg_clk`` after ``reg_req`` falls.
 

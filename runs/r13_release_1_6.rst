@@ -158,3 +158,24 @@ Not checked
 - ``ID`` reads 0x4D434603 as on releases 1.4 and 1.5, so software cannot
   tell the dies apart.
 - The CI time on an idle machine was not measured.
+
+Interface correction
+--------------------
+
+The access bounds added to the interface for this release gave a ``DISP_DATA``
+read the sixth or seventh ``reg_clk`` edge. A read of slice 0 or 7 can be
+acknowledged at the fifth edge, as a plain register is, while ``clk`` runs.
+``cross_req`` rises at the second ``reg_clk`` edge, and if the request
+synchronizer takes it at the next ``clk`` edge, the request and the answer of
+those slices pass one column register each way (``column_req[0]`` and
+``column_ack[0]``, where slices 3 and 4 pass four), so ``core_ack`` reaches
+the acknowledge synchronizer before the third edge. In the failing case
+``reg_req`` was raised 3 ps ahead of a ``clk`` edge at a 10,001 ps
+``reg_clk``, and the same was seen for most reads of slices 0 and 7 at the 1.1
+GHz grade's 909 ps ``clk``. Our directed reads, made on an idle block at a 10
+ns ``reg_clk``, had not met it.
+
+We read the path in ``mcf_regs`` and found it as described. The case was not
+simulated again here. The word read is right and the seven-cycle bound stands,
+so the RTL stays as it is and only the interface sentence changed (fifth to
+seventh edge). No layout, bench or sign-off run was made for it.
